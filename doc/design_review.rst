@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+finding below comes with a failing case, and the plan was changed for each.
+A second round of cases came later and is listed after the first. The last column names the test or run that covers the
+finding, and says so where it is not covered yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 5.75 MS/s pairs arrive 36.8 or 41.4 core cycles apart against a
+       40-cycle slot, so they wait 0 to 4 cycles in the FIFO, or about 31
+       after a burst. A fixed release count after the FIFO, or a free-running
+       bit_clk, moves the latency at the pins by several cycles.
+     - Serious
+     - Each pair is stamped with the core cycle at which its write pointer is
+       seen in the core domain. A byte is released at the stamp of its last
+       symbol plus the LATENCY register, and bit_clk aligns its phase per byte
+       by stretching one low phase by 0 to 3 cycles.
+     - Bench runs ``workload`` and ``slow_bursty``
+       (``FIGURE latency_spread_cycles``).
+   * - 2
+     - 72/2 + 4 = 40 cycles is exactly the rated rate. A sample clock 100 ppm
+       fast overflows the 16-entry FIFO in about 14 ms.
+     - Serious
+     - Fill and drain of successive symbols overlap, so a slot is
+       72/MAC_LANES + 2 cycles (38 with two lanes). An overflow drops whole
+       pairs and sets a sticky status bit.
+     - Bench runs ``workload`` (sample clock 0.1% fast) and ``overflow``.
+   * - 3
+     - Counting the 4T principal pulse and the hand-overs of derotator,
+       tentative decisions and back-rotation, the adaptation loop took 11 to
+       12 symbol periods against a bound of 10.
+     - Serious
+     - Three slots (E, B, R), a 2T matched filter with its loss measured in
+       the model, and a slot chart in the plan.
+     - Slot chart in the plan; simulation assertion on the loop delay in
+       ``remod``.
+   * - 4
+     - After a datapath reset mid-stream, or a slip, the first pair is taken
+       as an even symbol with a one-in-two chance of being wrong, and a
+       one-sample slip moves the main tap by T/2. Nothing recovers.
+     - Serious
+     - Index-phase and sample-phase bits in the sequencer, readable and
+       settable over SPI and flipped by the lock detector after a set number
+       of unlocked windows.
+     - Bench runs ``acquire_even`` and ``acquire_odd``.
+   * - 5
+     - A reset synchronizer on spi_sclk swallows the first bits of the first
+       transfer after power-up, because that clock runs only inside
+       transfers.
+     - Serious
+     - The SPI shifter is reset asynchronously while rst_n is low or spi_cs_n
+       is high, and released by spi_cs_n falling. Registers live on core_clk
+       behind a handshake.
+     - Bench run ``resets`` (an SPI access in the first frame after each
+       reset).
+   * - 6
+     - A 1.70 mm die leaves 1.06 mm for 1.28 mm of west pads, because the
+       140 um between the die edge and the I/O row was not counted.
+     - Serious
+     - Die about 1.96 x 3.78 mm, derived from the pad ring in the plan.
+     - Floorplan check script (pad sides, ring) and the placement stage.
+   * - 7
+     - The latency budget left out the equalizer's and derotator's slots, the
+       matched filter's span and the traceback run.
+     - Minor
+     - Full budget in the plan. Traceback takes one step a cycle, since its
+       read addresses are symbol numbers.
+     - ``FIGURE latency_symbols`` against 80.
+   * - 8
+     - A traceback from a fixed state follows the wrong parity set in about
+       half of all acquisitions.
+     - Minor
+     - Traceback always starts from the best state.
+     - Bench runs ``acquire_even`` and ``acquire_odd``.
+   * - 9
+     - With 16-bit taps, a step of 2^-10, abs(x) = 0.5 and abs(e) = 0.02 the
+       update is a third of an LSB and rounds to zero.
+     - Minor
+     - Eight extra fraction bits per tap component in flops beside the lanes
+       (24-bit tap precision), set by the model.
+     - Model convergence at the smallest step; bench tap read-back in ``regs``.
+   * - 10
+     - The two-port tap macros have no collision handling, and their model is
+       ideal, so a same-word read and write would pass in simulation.
+     - Minor
+     - The ports never address one word in the same cycle. The tap wrappers
+       assert it, and the interface document states which tap value a
+       filter read sees.
+     - Wrapper assertion in every bench run.
+   * - 11
+     - The datapath reset bit and spi_cs_n would clear logic during scan
+       shift, and a floating scan_en would put a working chip into shift.
+     - Minor
+     - Both resets are gated by test_mode. The internal scan enable is
+       scan_en AND test_mode.
+     - Scan shift simulation (not built yet: scan is inserted in the layout
+       flow).
+   * - 12
+     - The kit has no falling-edge flop. Capture flops on an inverted
+       smp_clk behind the scan mux would shift on the wrong edge.
+     - Minor
+     - smp_clk is inverted ahead of the clock mux.
+     - Scan shift simulation (not built yet).
+   * - 13
+     - A shared SPI bus would see two drivers on MISO.
+     - Minor
+     - spi_miso uses sg13g2_IOPadTriOut16mA, enabled only while spi_cs_n is
+       low.
+     - Bench run ``regs`` (MISO is high impedance while spi_cs_n is high).
+   * - 14
+     - 30 mA pads are no faster at 10 pF than 16 mA pads and put about 270 mA
+       of edge current into the east side's one I/O supply pair.
+     - Minor
+     - sg13g2_IOPadOut16mA on every output.
+     - Sign-off timing of the bit port (not run yet).
+   * - 15
+     - Decap cells are CORE SPACER, so counting them made 52% read as about
+       50.7%.
+     - Minor
+     - Utilization is measured as sign-off does: standard cells without
+       filler and decap, and macros, over the core.
+     - Floorplan check script.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The two parity sets of phase states never exchange paths, and with
+       the carrier locked to one set the other loses 1.9% of a branch metric
+       a symbol. Modulo path metrics compared across the sets wrap after
+       about 420 symbols and the best-state search picks the wrong set.
+     - Serious
+     - The best-state search and every metric comparison stay within the
+       tracked parity set, which toggles after each 5/16 symbol.
+     - ``acs_array`` unit test over 10,000 symbols; bench runs ``workload``
+       and ``acquire_*``.
+   * - 17
+     - rst_n released during an SPI frame lets the shifter start in the middle
+       of a data byte and decode the rest as a command.
+     - Serious
+     - After rst_n the shifter stays in reset until spi_cs_n has been seen
+       high, so only a new frame is decoded.
+     - Bench run ``resets`` (rst_n pulse inside a burst).
+   * - 18
+     - The datapath reset bit cleared the bit_clk divider and pin registers,
+       giving an 8.7 ns bit_clk high phase or pins that change 8.7 ns before
+       a rising edge.
+     - Serious
+     - The divider and pin registers are on the core reset only. A datapath
+       reset clears bit_valid, bit_data and bit_lock at the next bit_clk
+       falling edge.
+     - Bench bit-port monitor in every run; run ``resets``.
+   * - 19
+     - An ordinary source launches I(n) with valid on the rising edge and
+       Q(n) on the falling edge. Capturing I on the rising edge pairs Q(n-1)
+       with I(n).
+     - Serious
+     - The launch edges are specified. I(n) and valid are captured on the
+       falling edge and Q(n) on the following rising edge.
+     - Every bench run with samples.
+   * - 20
+     - A byte that is ready after its release time has no defined outcome.
+       An equality test stops the output until the counter wraps.
+     - Minor
+     - A wrap-safe late test. A late byte is dropped, STATUS.late_byte is
+       set, and the next byte that can meet its time goes on.
+     - Bench run ``late``.

@@ -1,0 +1,451 @@
+Sirsalis-DEMOD interface
+========================
+
+Sirsalis-DEMOD takes complex baseband samples of an ARTM Tier II signal
+(quaternary CPM, 3RC frequency pulse, modulation indices 4/16 and 5/16
+alternating) on a double-data-rate sample port, and delivers the decided bits
+a byte at a time on the bit port, at a fixed latency after their samples. A
+host configures it over SPI. This document gives what is seen at the pins and
+in the registers. The plan gives the internal structure.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 66
+
+   * - Pin
+     - Dir
+     - Side
+     - Function
+   * - core_clk
+     - in
+     - north
+     - Core clock, 115 MHz (8.695 ns). 25 MHz in scan mode.
+   * - rst_n
+     - in
+     - north
+     - Chip reset, active low, asynchronous.
+   * - smp_clk
+     - in
+     - west
+     - Forwarded sample clock, up to 25 MHz, asynchronous to core_clk.
+   * - smp_valid
+     - in
+     - west
+     - The sample launched with this rising edge is valid.
+   * - smp_data[11:0]
+     - in
+     - west
+     - I on the rising edge, Q on the falling edge, two's complement.
+   * - bit_clk
+     - out
+     - east
+     - Bit port clock, core_clk divided by 4, phase-aligned per byte.
+   * - bit_valid
+     - out
+     - east
+     - bit_data holds a new byte for this bit_clk period.
+   * - bit_data[7:0]
+     - out
+     - east
+     - Decided bits, earliest symbol in bits 7:6.
+   * - bit_lock
+     - out
+     - east
+     - The demodulator is locked.
+   * - spi_sclk
+     - in
+     - north
+     - SPI clock, up to 10 MHz, mode 0.
+   * - spi_cs_n
+     - in
+     - north
+     - SPI chip select, active low.
+   * - spi_mosi
+     - in
+     - north
+     - SPI data in.
+   * - spi_miso
+     - out
+     - north
+     - SPI data out. Driven only while spi_cs_n is low, high impedance
+       otherwise.
+   * - bist_en
+     - in
+     - north
+     - Starts the memory self-test while high.
+   * - bist_done
+     - out
+     - north
+     - Self-test finished. Static until bist_en falls.
+   * - bist_fail
+     - out
+     - north
+     - Self-test found a fault. Valid while bist_done is high.
+   * - test_mode
+     - in
+     - north
+     - Scan mode. Held low in operation.
+   * - scan_en
+     - in
+     - south
+     - Scan shift enable, used only while test_mode is high.
+   * - scan_in[3:0]
+     - in
+     - south
+     - Scan chain inputs.
+   * - scan_out[3:0]
+     - out
+     - south
+     - Scan chain outputs. Low while test_mode is low.
+
+Every output drives a 10 pF load. The chip has 6 VDD and 6 VSS core supply
+pads and 12 I/O supply pads. Their places are listed in the plan.
+
+Sample port
+-----------
+
+The source launches I(n) and smp_valid with the rising edge of smp_clk and
+Q(n) with the following falling edge. Data changes 0 to 9 ns after the edge
+that launches it and is captured on the next edge, 20 ns later at 25 MHz. The
+chip captures I(n) and smp_valid on the falling edge and Q(n) on the next
+rising edge. A pair (I(n), Q(n)) enters the sample FIFO when the captured
+smp_valid was 1. smp_valid may be low in any pattern. smp_clk may stop while
+no pair is being transferred.
+
+Two pairs make one symbol, at T/2 spacing. The rated input is 5.75 MS/s
+(2.875 Msymbol/s, 5.75 Mb/s). The chip sustains the rated rate with the
+sample clock up to 5% fast, because a symbol slot takes 38 core cycles with two
+MAC lanes. A source that is faster still fills the 16-pair FIFO. A pair that
+meets a full FIFO is dropped whole and STATUS.fifo_overflow is set. The FIFO
+never underflows, because a symbol starts only when two pairs are present.
+
+While CTRL.run is 0 the FIFO discards every pair it receives and sets no
+status.
+
+Bit port
+--------
+
+bit_clk is core_clk divided by 4: high for 2 core cycles and low for 2. The
+pins bit_valid, bit_data and bit_lock change only on a falling edge of
+bit_clk, and the recorder samples them on the rising edge. A byte is shown for
+exactly one bit_clk period with bit_valid high. bit_data keeps its last value
+while bit_valid is low.
+
+A byte holds four symbols. Symbol values map to bits as follows, with the
+earliest symbol in bit_data[7:6]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - -3
+     - -1
+     - +1
+     - +3
+   * - Bits
+     - 00
+     - 01
+     - 11
+     - 10
+
+Release time
+~~~~~~~~~~~~
+
+Each pair is stamped with a 16-bit core cycle count, taken when the FIFO's
+write pointer for that pair is seen in the core domain. A symbol carries the
+stamp of its second pair. A byte is released at the stamp of its last symbol
+plus LATENCY, in core cycles, modulo 2^16. Its bits appear at the pins at the
+bit_clk falling edge of that core cycle. To make that edge fall exactly there,
+the divider stretches one low phase of bit_clk by 0 to 3 core cycles before
+the byte. It never shortens a phase, so every half period is at least 17.39
+ns. Between bytes bit_clk runs at exactly core_clk/4. Bytes are at least 112
+core cycles apart at the rated rate.
+
+The latency from a sample at its pin to its bits at the pins is then LATENCY
+plus a fixed offset of the capture and synchronizer path, constant to one core
+cycle. The host sets LATENCY for the symbol rate so that every byte is decided
+before its release time. The plan derives the value: 2,900 cycles at the
+rated rate gives about 76 symbol periods, below the limit of 80.
+
+A byte that is decided after its release time is late. The test is wrap-safe:
+a byte is late when (now - due) modulo 2^16 lies in 1 to 32767. A late byte is
+dropped, STATUS.late_byte is set, and the next byte that can meet its time is
+shown. So a LATENCY that is too small loses bytes visibly and never shifts the
+time tags.
+
+Lock
+~~~~
+
+The lock detector compares, for each symbol, the growth of the best path
+metric with LOCK_THRESH. A window of LOCK_WINDOW[7:0] symbols is locked when
+more than half of its symbols exceed the threshold. bit_lock follows the last
+window. When CTRL.acq_en is 1 and LOCK_WINDOW[15:8] windows in a row are
+unlocked, the detector flips the index phase, and at the next such event the
+sample phase, alternately. PHASE shows the bits.
+
+SPI port
+--------
+
+The port uses SPI mode 0: MOSI is sampled on the rising edge of spi_sclk and
+MISO changes on the falling edge, most significant bit first. spi_cs_n must
+fall at least 50 ns before the first rising edge of spi_sclk and stay high for
+at least 100 ns between frames.
+
+A frame starts with a command byte. Bit 7 is 1 for a read and 0 for a write,
+and bits 6:0 give the register address. A write frame carries 16-bit words
+after the command. Each word writes the register at the current address, and
+the address then increments by one. At WIN_DATA the address does not
+increment, and the memory window advances instead, so a burst of words at
+WIN_DATA fills consecutive memory words. A read frame has 8 turnaround bits
+after the command, during which MISO is 0, and then 16-bit words with the same
+address rule. A word that is cut short by spi_cs_n rising is dropped, and has
+no effect.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x5D31
+     - Chip identifier.
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0000
+     - [0] run, [1] dp_reset, [2] adapt_en, [3] carrier_en, [4] acq_en.
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - 0x0000
+     - [0] fifo_overflow, [1] late_byte, [2] lock, [3] running, [4] win_err,
+       [8] bist_done, [9] bist_fail. Bits 0, 1 and 4 are sticky and cleared
+       by writing 1.
+   * - 0x03
+     - PHASE
+     - RW
+     - 0x0000
+     - [0] index_phase: symbol n uses h = 4/16 when n + index_phase is even.
+       [1] sample_phase: a change of this bit drops one pair, so symbols
+       start one T/2 later. The lock detector toggles both.
+   * - 0x04
+     - MU
+     - RW
+     - 0x0006
+     - [3:0] step exponent k. The LMS step is 2^-(k+4).
+   * - 0x05
+     - LOOP_KP
+     - RW
+     - 0x0004
+     - [3:0] proportional gain of the carrier loop, as a right shift.
+   * - 0x06
+     - LOOP_KI
+     - RW
+     - 0x000A
+     - [4:0] integral gain of the carrier loop, as a right shift.
+   * - 0x07
+     - LATENCY
+     - RW
+     - 0x0B54
+     - Release latency in core cycles (2,900).
+   * - 0x08
+     - LOCK_THRESH
+     - RW
+     - see plan
+     - Best-metric growth per symbol that counts as locked.
+   * - 0x09
+     - LOCK_WINDOW
+     - RW
+     - see plan
+     - [7:0] symbols in a lock window, [15:8] unlocked windows before a
+       flip.
+   * - 0x0A
+     - CONFIG
+     - RO
+     - 0x2602
+     - [1:0] MAC_LANES, [15:8] cycles per symbol slot (72/MAC_LANES + 2).
+   * - 0x0B
+     - NCO_FREQ
+     - RO
+     - 0x0000
+     - Upper 16 bits of the carrier frequency word.
+   * - 0x0C
+     - SYMBOLS
+     - RO
+     - 0x0000
+     - Symbols started since the datapath left reset, modulo 2^16.
+   * - 0x10
+     - WIN_SEL
+     - RW
+     - 0x0000
+     - [3:0] memory of the window (table below).
+   * - 0x11
+     - WIN_ADDR
+     - RW
+     - 0x0000
+     - [8:0] word address. A write also restarts the chunk count.
+   * - 0x12
+     - WIN_DATA
+     - RW
+     - 0x0000
+     - 16-bit chunks of the selected word, least significant first. After
+       the last chunk of a word the word is written (or the next one read)
+       and WIN_ADDR increments.
+   * - 0x14 to 0x1D
+     - BIST_SIG0 to BIST_SIG9
+     - RO
+     - 0x0000
+     - Signature of each memory after the self-test, in the window's order.
+
+Writing CTRL.run from 0 to 1 starts the demodulator at the next symbol. A run
+of 0 stops new symbols at once and leaves the datapath's state as it is.
+
+Memory window
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - WIN_SEL
+     - Memory
+     - Words
+     - Chunks
+     - Contents
+   * - 0, 1
+     - ram_tap0, ram_tap1
+     - 256
+     - 2
+     - Even and odd equalizer taps. Word j holds tap 2j (2j+1): I in bits
+       15:0, Q in 31:16, Q2.14.
+   * - 2, 3
+     - ram_dly0, ram_dly1
+     - 256
+     - 3
+     - Delay line. Word n mod 256 holds symbol n's two samples.
+   * - 4, 5
+     - ram_surv0, ram_surv1
+     - 512
+     - 4
+     - Survivor words of even and odd symbols.
+   * - 6, 7
+     - ram_ref0, ram_ref1
+     - 512
+     - 2
+     - Pulse and reference tables for h = 4/16 and h = 5/16.
+   * - 8, 9
+     - ram_cos, ram_sin
+     - 256
+     - 1
+     - Cosine and sine of 2 pi p / 256, Q1.15.
+
+The window is served only while CTRL.run is 0. While the demodulator runs, a
+window write is dropped, a window read returns 0, and STATUS.win_err is set.
+So the host and the datapath never meet on a memory. A tap written through
+the window also clears that tap's extra fraction bits, so the filter uses
+exactly the written value. The host loads ram_ref0, ram_ref1, ram_cos,
+ram_sin and the taps after every power-up and after every self-test.
+
+The table layouts in ram_ref0 and ram_ref1 are as follows, with aidx = 0 to 3
+for the symbol values -3, -1, +1 and +3:
+
+* Pulse table: word 4 aidx + k holds the k-th of four T/2 coefficients of the
+  2T matched filter for a symbol of that value.
+* Reference table: word 256 + 2 (16 aidx(n-2) + 4 aidx(n-1) + aidx(n)) + k
+  holds the k-th T/2 sample of symbol n's reference, given the values of
+  symbols n-2, n-1 and n. The table of symbol n's own index is used.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Tap read for the filter and tap update write
+     - The update of a slot completes before the filter of that slot reads
+       the same tap, so a filter sees every update handed over up to the
+       start of its slot. The two ports of a tap memory never address one
+       word in the same cycle.
+   * - Survivor write and traceback read
+     - The write of a symbol's survivor word and a traceback read never use
+       one memory in the same cycle. A traceback reads only words of symbols
+       that were written in an earlier slot.
+   * - Branch metrics and remodulator on one table memory
+     - Each has fixed cycles in the symbol slot (the remodulator first, the
+       branch metrics after), so they never meet.
+   * - SPI and the datapath on a memory
+     - The window is served only while stopped (above).
+   * - SPI and the datapath on a register
+     - A register write takes effect at the next symbol slot for every field
+       the datapath reads. PHASE written in the same cycle as a flip by the
+       lock detector takes the written value.
+   * - FIFO full
+     - The arriving pair is dropped whole, STATUS.fifo_overflow is set.
+   * - FIFO empty
+     - No symbol starts. There is no underflow.
+   * - Late byte
+     - Dropped, STATUS.late_byte set (above).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - Ports during and after
+   * - rst_n low
+     - Everything: registers to their reset values, FIFO, datapath, bit
+       port, SPI shifter, self-test.
+     - 200 ns, with core_clk running
+     - bit_clk, bit_valid, bit_data and bit_lock are low. MISO is high
+       impedance unless spi_cs_n is low, and then 0. A SPI frame that was
+       under way when rst_n rose is ignored to its end, and the next frame
+       after spi_cs_n has been high is served. The FIFO takes pairs from the
+       first smp_clk rising edge after its reset synchronizer releases,
+       3 smp_clk edges after rst_n rises.
+   * - CTRL.dp_reset = 1
+     - FIFO (both sides), sequencer, equalizer state, carrier loop, trellis,
+       output packing and the cycle counter. Registers, memories, SPI and
+       the bit_clk divider keep running.
+     - 200 ns (set, wait, clear)
+     - At the next bit_clk falling edge bit_valid, bit_data and bit_lock go
+       low. bit_clk keeps its period. No pair enters the FIFO while the bit
+       is set.
+   * - spi_cs_n high
+     - The SPI shifter and its bit count.
+     - 100 ns
+     - MISO is high impedance. The next falling edge of spi_cs_n starts a
+       new frame at its command byte.
+
+rst_n, the datapath reset and spi_cs_n are held off the internal logic in scan
+mode, where rst_n alone resets every flop.
+
+Self-test
+---------
+
+Raising bist_en runs a march test on all ten memories at the core clock, with
+every read checked and compacted into a 16-bit signature register for each
+memory. bist_done rises when every memory has been tested, and bist_fail is
+high with it if any read was wrong. Both stay until bist_en falls. The test
+overwrites every memory, so the tables must be loaded again after it. The
+demodulator must be stopped (CTRL.run = 0) while bist_en is high.
