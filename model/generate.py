@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import argparse
+import dataclasses
+import pathlib
+import sys
+
+import numpy as np
+
+import channel
+import cpm
+import receiver
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# CHANNELS
+# The same physical channel at both rates: the echo trails by 435 ns and the
+# carrier is 300 Hz off, so both double in symbols at half the rate.
+RATED = channel.Channel()
+LOWER = dataclasses.replace(RATED, echo_delay=0.625, carrier_offset=2.09e-4)
+
+# CASES
+# first is the number of the first received symbol in the transmitted stream,
+# cycles the symbol period in core cycles (40 is 2.875 Msym/s)
+CASES = {
+    "workload": dict(first=4000, symbols=3000, cycles=40, channel=RATED, phase=1.0, seed=1),
+    "slow_bursty": dict(first=4000, symbols=2000, cycles=80, channel=LOWER, phase=3.0, seed=2),
+    "acquire_even": dict(first=6000, symbols=1800, cycles=40, channel=RATED, phase=5.0, seed=3),
+    "acquire_odd": dict(first=6001, symbols=1800, cycles=40, channel=RATED, phase=0.5, seed=4),
+}
+
+CTRL_RUN = 0x01
+CTRL_ADAPT = 0x04
+CTRL_CARRIER = 0x08
+CTRL_ACQUIRE = 0x10
+
+LATENCY_SYMBOLS = 64
+RELEASE_SYMBOLS = 68  # a byte released after lock starts no earlier than this
+
+
+def write_lines(path, lines):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_tables(folder, tables):
+    for index in range(2):
+        write_lines(folder / f"ref{index}.hex", [f"{word:08x}" for word in tables.words[index]])
+    write_lines(folder / "cos.hex", [f"{value & 0xFFFF:04x}" for value in tables.cos])
+    write_lines(folder / "sin.hex", [f"{value & 0xFFFF:04x}" for value in tables.sin])
+
+    # centre tap 1.0 in Q2.14, even taps in tap0 and odd taps in tap1
+    taps = [0] * receiver.TAPS
+    taps[receiver.CENTRE_TAP] = 1 << 14
+    for half in range(2):
+        words = [0] * 256
+        for j in range(receiver.TAPS // 2):
+            words[j] = taps[2 * j + half]
+        write_lines(folder / f"tap{half}.hex", [f"{word:08x}" for word in words])
+
+
+def symbol_offset(decided, sent):
+    """Chip symbol number minus transmitted symbol number, from the last decisions."""
+    recent = sorted(decided)[-400:]
+    scores = {}
+    for offset in range(-4, 16):
+        pairs = [(n, n - offset) for n in recent if 0 <= n - offset < len(sent)]
+        scores[offset] = sum(decided[n] == sent[m] for n, m in pairs) / max(len(pairs), 1)
+    return max(scores, key=scores.get)
+
+
+def run_case(name, case, tables):
+    rng = np.random.default_rng(case["seed"])
+    total = case["first"] + case["symbols"] + 8
+    aidx = rng.integers(0, 4, total)
+    index = cpm.symbol_index(np.arange(total), 0)
+    link = dataclasses.replace(case["channel"], carrier_phase=case["phase"])
+    samples = channel.received(aidx, index, case["first"], case["symbols"], link, case["seed"] + 100)
+    sample_re, sample_im, clipped = channel.quantize(samples)
+
+    registers = receiver.Registers(latency=LATENCY_SYMBOLS * case["cycles"])
+    model = receiver.Receiver(registers, tables)
+    trace = model.run(sample_re, sample_im)
+
+    # lock must hold from its first rise to the end
+    lock = np.array(trace.lock)
+    dropped = np.flatnonzero(~lock)
+    lock_symbol = int(dropped[-1]) + 1 if len(dropped) else 0
+    sent = aidx[case["first"]:case["first"] + case["symbols"]]
+    offset = symbol_offset(trace.decided, sent)
+
+    # bytes as the bit port packs them, from symbol numbers 4b to 4b+3
+    checked = []
+    errors = []
+    for first in range(0, max(trace.decided) - 2, 4):
+        numbers = range(first, first + 4)
+        if first < lock_symbol - RELEASE_SYMBOLS or first - offset < 0:
+            continue
+        if first + 3 - offset >= len(sent) or any(n not in trace.decided for n in numbers):
+            continue
+        checked.append(first)
+        decided = cpm.pack_byte([trace.decided[n] for n in numbers])
+        if decided != cpm.pack_byte([sent[n - offset] for n in numbers]):
+            errors.append(first)
+
+    ctrl = CTRL_RUN | CTRL_ADAPT | CTRL_CARRIER | CTRL_ACQUIRE
+    initial = receiver.Registers()
+    regs = [ctrl, 0, initial.mu_exp, initial.loop_kp, initial.loop_ki,
+            registers.latency, initial.lock_thresh, initial.lock_window,
+            2 * case["symbols"], case["symbols"], case["cycles"], offset, lock_symbol]
+    result = dict(samples=(sample_re, sample_im), symbols=sent, regs=regs)
+    error_db = 10 * np.log10(np.mean(trace.error_power[-500:]))
+    summary = dict(lock=lock_symbol, flips=trace.flips, offset=offset, bytes=len(checked),
+                   errors=len(errors), clipped=clipped, error_db=round(float(error_db), 1))
+    failures = []
+    if lock_symbol >= len(lock):
+        failures.append("never locked")
+    if len(checked) < case["symbols"] // 12:
+        failures.append(f"only {len(checked)} bytes after lock")
+    if errors:
+        failures.append(f"{len(errors)} wrong bytes after lock, first at symbol {errors[0]}")
+    if name != "acquire_odd" and trace.flips:
+        failures.append("phase flipped")
+    if name == "acquire_odd" and not trace.flips:
+        failures.append("index phase never flipped")
+    return result, summary, failures
+
+
+def write_case(folder, result):
+    sample_re, sample_im = result["samples"]
+    lines = [f"{(int(q) & 0xFFF) << 12 | (int(i) & 0xFFF):06x}" for i, q in zip(sample_re, sample_im)]
+    write_lines(folder / "samples.hex", lines)
+    write_lines(folder / "symbols.hex", [f"{int(a):x}" for a in result["symbols"]])
+    write_lines(folder / "regs.hex", [f"{value & 0xFFFF:04x}" for value in result["regs"]])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the tables and stimulus cases.")
+    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--echo", type=float, help="echo gain for every case")
+    args = parser.parse_args()
+
+    tables = receiver.Tables()
+    write_tables(args.output / "tables", tables)
+    failed = False
+    for name, case in CASES.items():
+        if args.echo is not None:
+            case = dict(case, channel=dataclasses.replace(case["channel"], echo_gain=args.echo))
+        result, summary, failures = run_case(name, case, tables)
+        write_case(args.output / name, result)
+        print(name, " ".join(f"{key} {value}" for key, value in summary.items()))
+        for failure in failures:
+            print(f"{name}: FAIL {failure}")
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
