@@ -167,21 +167,25 @@ core cycles apart at the rated rate.
 The latency from a sample at its pin to its bits at the pins is then LATENCY
 plus a fixed offset of the capture and synchronizer path, constant to one core
 cycle. The host sets LATENCY for the symbol rate so that every byte is decided
-before its release time. The plan derives the value: 2,900 cycles at the
-rated rate gives about 76 symbol periods, below the limit of 80.
+before its release time. The plan derives the value: 2,900 cycles is 72.5
+symbol periods at the rated rate, and the latency at the pins stays below
+the limit of 80 symbol periods.
 
 A byte that is decided after its release time is late. The test is wrap-safe:
-a byte is late when (now - due) modulo 2^16 lies in 1 to 32767. A late byte is
-dropped, STATUS.late_byte is set, and the next byte that can meet its time is
+a byte is late when (now - due) modulo 2^16 lies in 1 to 32767. A byte that
+is still 1 to 3 cycles from its time at a bit_clk falling edge cannot be
+aligned and counts as late too, so a byte must be decided at least 4 cycles
+before its time. A late byte is dropped, STATUS.late_byte is set, and the next byte that can meet its time is
 shown. So a LATENCY that is too small loses bytes visibly and never shifts the
 time tags.
 
 Lock
 ~~~~
 
-The lock detector compares, for each symbol, the growth of the best path
-metric with LOCK_THRESH. A window of LOCK_WINDOW[7:0] symbols is locked when
-more than half of its symbols exceed the threshold. bit_lock follows the last
+The lock detector sums the growth of the best path metric over a window of
+LOCK_WINDOW[7:0] symbols. The window is locked when the sum reaches
+LOCK_WINDOW[7:0] times LOCK_THRESH, that is when the mean growth reaches the
+threshold. A window length of 0 turns the detector off. bit_lock follows the last
 window. When CTRL.acq_en is 1 and LOCK_WINDOW[15:8] windows in a row are
 unlocked, the detector flips the index phase, and at the next such event the
 sample phase, alternately. PHASE shows the bits.
@@ -245,12 +249,12 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
    * - 0x04
      - MU
      - RW
-     - 0x0006
+     - 0x0002
      - [3:0] step exponent k. The LMS step is 2^-(k+4).
    * - 0x05
      - LOOP_KP
      - RW
-     - 0x0004
+     - 0x0003
      - [3:0] proportional gain of the carrier loop, as a right shift.
    * - 0x06
      - LOOP_KI
@@ -265,12 +269,13 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
    * - 0x08
      - LOCK_THRESH
      - RW
-     - see plan
-     - Best-metric growth per symbol that counts as locked.
+     - 0x073A
+     - Mean best-metric growth per symbol that counts as locked, in units
+       of 2^-12 (1,850).
    * - 0x09
      - LOCK_WINDOW
      - RW
-     - see plan
+     - 0x02FF
      - [7:0] symbols in a lock window, [15:8] unlocked windows before a
        flip.
    * - 0x0A

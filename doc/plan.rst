@@ -227,11 +227,11 @@ reach 1.03.
 
 A tap moves by mu e conj(x), rounded to the 2^-22 step of the 24-bit tap,
 so an update is lost when mu abs(x) abs(e) is below 2^-23. At the reset
-step, mu = 2^-10 (MU = 6), with a sample of amplitude 0.5, only errors below
-2^-12 are lost. With 16-bit taps the bound would be 2^-4, and the equalizer
-would stop adapting at an error of about 6%. Each step of MU halves mu and
-doubles the smallest error that still adapts. From MU = 10 on, errors below
-0.4% no longer move the taps.
+step, mu = 2^-6 (MU = 2), with a sample of amplitude 0.5, only errors below
+2^-16 are lost. At mu = 2^-10 (MU = 6) the bound is 2^-12. With 16-bit taps
+it would be 2^-4 there, and the equalizer would stop adapting at an error of
+about 6%. Each step of MU halves mu and doubles the smallest error that
+still adapts. From MU = 10 on, errors below 0.4% no longer move the taps.
 
 The path metrics of the two parity sets never exchange paths and drift
 apart without bound. ``acs_array`` compares only within the tracked set,
@@ -249,20 +249,19 @@ LOCK_THRESH must lie between the mean growth on a wrongly phased stream and
 on a locked one. Both scale with the signal level, which the equalizer
 holds at the reference level of 0.5.
 
-=====================  ======  ==========  ========================================
-Setting                Reset   Cases       Meaning
-=====================  ======  ==========  ========================================
-LOCK_THRESH            1,200   1,850       growth per symbol in 2^-12 units
-LOCK_WINDOW[7:0]       64      255         symbols in a window
-LOCK_WINDOW[15:8]      2       2           unlocked windows before a flip
-=====================  ======  ==========  ========================================
+=====================  ======  ========================================
+Setting                Reset   Meaning
+=====================  ======  ========================================
+LOCK_THRESH            1,850   growth per symbol in 2^-12 units
+LOCK_WINDOW[7:0]       255     symbols in a window
+LOCK_WINDOW[15:8]      2       unlocked windows before a flip
+=====================  ======  ========================================
 
-The cases column gives the settings that ``model/generate.py`` writes for
+The reset values are the settings that ``model/generate.py`` writes for
 the bench at Eb/N0 = 20 dB through the two-ray channel. With CTRL.acq_en
 set, the detector flips the index phase and the sample phase in turn after
 each run of unlocked windows. The four combinations are all tried within
-four runs, 512 symbols (178 us at the rated rate) at the reset values and
-2,040 symbols (0.71 ms) at the case settings, plus the time the equalizer
+four runs, 2,040 symbols (0.71 ms at the rated rate) at the reset values, plus the time the equalizer
 needs to converge in each.
 
 Memories

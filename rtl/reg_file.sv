@@ -79,8 +79,8 @@ module reg_file #(
 
   localparam logic [15:0] CHIP_ID            = 16'h5D31;
   localparam logic [15:0] LATENCY_RESET      = 16'd2900;
-  localparam logic [15:0] LOCK_THRESH_RESET  = 16'd1200;
-  localparam logic [15:0] LOCK_WINDOW_RESET  = 16'h0240;
+  localparam logic [15:0] LOCK_THRESH_RESET  = 16'd1850;
+  localparam logic [15:0] LOCK_WINDOW_RESET  = 16'h02FF;
   localparam logic [7:0]  SLOT_CYCLES        = 8'(72 / MAC_LANES + 2);
   localparam logic [15:0] CONFIG_VALUE       = {SLOT_CYCLES, 6'd0, 2'(MAC_LANES)};
 
@@ -118,8 +118,8 @@ module reg_file #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_q      <= 5'd0;
-      mu_exp      <= 4'd6;
-      loop_kp     <= 4'd4;
+      mu_exp      <= 4'd2;
+      loop_kp     <= 4'd3;
       loop_ki     <= 5'd10;
       latency     <= LATENCY_RESET;
       lock_thresh <= LOCK_THRESH_RESET;
