@@ -1,0 +1,102 @@
+SHELL = /bin/bash
+TOP = sirsalis_chip
+FLOW = build/flow
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_LIB = $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_LIBS = $(foreach macro,2P_256x32 1P_256x48 1P_512x64 1P_512x32 1P_256x16,$(SRAM_DIR)/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = $(wildcard constraints/*.sdc)
+comma = ,
+space = $(empty) $(empty)
+
+include tools/tools.mk
+
+all: place
+
+# CONTENT STAMPS
+
+# A stage runs again only when the content of one of its inputs changed.
+# Each stamp holds the checksums of its inputs and is rewritten only when
+# they differ, so make's dates follow content.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+
+build/synth/sources.txt: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; d = json.load(open("design.json")); print("top", d["top"]); [print("include", i) for i in d["inc"]]; [print("file", f) for f in d["files"]]' > $@
+
+build/synth/synth.sum: build/synth/sources.txt $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+build/synth/$(TOP).v: build/synth/synth.sum
+	$(SYNTH_RUN) build/synth/sources.txt $@ $(MAC_LANES) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040' build/synth/synth.log
+	@touch $@
+
+synth: build/synth/$(TOP).v
+
+# LAYOUT STAGES
+
+# A stage reads the database of the stage named as its second argument.
+STAGE_INPUTS_floorplan = build/synth/$(TOP).v $(SDC_FILES)
+STAGE_INPUTS_place = $(SDC_FILES)
+STAGE_INPUTS_detail_place = $(SDC_FILES)
+
+define layout_stage
+$(FLOW)/$(1).sum: flow/$(1).tcl flow/settings.tcl $(if $(2),$(FLOW)/$(2).odb) $(STAGE_INPUTS_$(1)) FORCE
+	$$(stamp)
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sum
+	$$(PNR_RUN) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+	@touch $$@
+endef
+$(eval $(call layout_stage,floorplan,))
+$(eval $(call layout_stage,macros,floorplan))
+$(eval $(call layout_stage,scan_swap,macros))
+$(eval $(call layout_stage,pdn,scan_swap))
+$(eval $(call layout_stage,place,pdn))
+$(eval $(call layout_stage,scan_stitch,place))
+$(eval $(call layout_stage,spares,scan_stitch))
+$(eval $(call layout_stage,detail_place,spares))
+
+# Decap goes in just before detailed routing. Until the clock tree and
+# routing stages exist it follows detailed placement.
+$(eval $(call layout_stage,decap,detail_place))
+
+floorplan: $(FLOW)/macros.odb $(FLOW)/pdn.odb
+place: $(FLOW)/detail_place.odb
+decap: $(FLOW)/decap.odb
+
+# CHECKS
+
+floorplan-check: $(FLOW)/detail_place.odb
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+early: $(FLOW)/detail_place.odb
+	signoff run signoff/sirsalis.toml --early $(FLOW)/detail_place.def
+
+# Placed timing of the functional and BIST modes at the slow corner.
+$(FLOW)/timing_%.rpt: $(FLOW)/detail_place.odb flow/report_placed.tcl constraints/%.sdc constraints/common.sdc
+	MODE=$* $(PNR_RUN) flow/report_placed.tcl > $@ 2>&1
+	@grep -E '^(worst|tns|group)' $@
+
+timing: $(FLOW)/timing_func.rpt $(FLOW)/timing_bist.rpt
+
+# PICTURE
+
+runs/layout.png: $(FLOW)/detail_place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl > $(FLOW)/picture.log 2>&1
+
+picture: runs/layout.png
+
+.PHONY: all synth floorplan place decap timing floorplan-check early picture

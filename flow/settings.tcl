@@ -1,0 +1,134 @@
+# DESIGN
+
+set top sirsalis_chip
+set netlist build/synth/sirsalis_chip.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set out build/flow
+file mkdir $out
+
+# KIT
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $macro_masters {
+  lappend cell_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set thread_count 8
+
+# FLOORPLAN
+
+set utilization 0.52
+set layout_growth 1.18                 ;# clock tree, repair and spares over the scan netlist
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set io_offset 140.0                    ;# seal ring and bond pad outside the I/O row
+set pad_depth 180.0
+set pad_width 80.0
+set pad_pitch 90.0                     ;# pads of one group, 10 um filler between them
+set pad_space 2.0                      ;# least filler between two pads of a full side
+set core_to_pads 100.0                 ;# core ring and pad nets
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# MACROS
+
+set north_strip {ram_cos ram_dly0 ram_tap0 ram_ref0 ram_surv0}
+set south_strip {ram_sin ram_dly1 ram_tap1 ram_ref1 ram_surv1}
+set macro_gap 50.0                     ;# pad nets pass between the macros
+set macro_halo 12.0                    ;# keep-out for cells round a macro
+
+# Finds the macro of a wrapper, such as ram_cos, by its instance path.
+proc find_macro {block wrapper} {
+  set pattern "*[string range $wrapper 4 end]*u_macro"
+  set found [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    set inst
+  }]
+  if {[llength $found] != 1} {
+    error "[llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Signal pads of the north and south sides stand in groups over the gaps
+# between macros, counted from 1 at the west; supply pads fill in between.
+set pad_sides {
+  north {
+    {supply VDD IOVDD}
+    {gap 1 rst_n test_mode}
+    {supply VSS IOVSS}
+    {gap 2 spi_cs_n spi_sclk spi_mosi}
+    {supply IOVDD VDD}
+    {gap 3 core_clk spi_miso}
+    {supply VSS IOVSS}
+    {gap 4 bist_en bist_done bist_fail}
+    {supply IOVDD}
+  }
+  south {
+    {supply IOVSS VDD}
+    {gap 1 scan_in[0] scan_out[0]}
+    {supply VSS IOVDD}
+    {gap 2 scan_in[1] scan_out[1]}
+    {supply IOVSS}
+    {gap 3 scan_en scan_in[2] scan_out[2]}
+    {supply VDD IOVDD}
+    {gap 4 scan_in[3] scan_out[3]}
+    {supply VSS IOVSS}
+  }
+  west {
+    {even smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5] VSS smp_clk smp_valid VDD
+          smp_data[6] smp_data[7] smp_data[8] smp_data[9] smp_data[10] smp_data[11]}
+  }
+  east {
+    {even bit_data[0] bit_data[1] bit_data[2] bit_data[3] IOVSS VSS bit_clk bit_valid bit_lock VDD IOVDD
+          bit_data[4] bit_data[5] bit_data[6] bit_data[7]}
+  }
+}
+
+# POWER
+
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_offset 6.0
+set strap_width 2.2
+set strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# PLACEMENT
+
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+
+# SPARES AND DECAP
+
+set spare_cells {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1}
+set spare_reach 200.0                  ;# every cell within this distance of a group
+set spare_share 0.015
+set decap_share 0.055                    ;# 5% required, with room for rounding
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+# SCAN
+
+set scan_chains 4
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
