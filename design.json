@@ -5,6 +5,8 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/ram_sp_ports.sv",
+    "rtl/ram_tp_ports.sv",
     "rtl/ram_tap0.sv",
     "rtl/ram_tap1.sv",
     "rtl/ram_dly0.sv",

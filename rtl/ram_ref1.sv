@@ -23,97 +23,75 @@ module ram_ref1 (
   input  logic [31:0] bist_din
 );
 
-  logic        men_q;
-  logic        wen_q;
-  logic        ren_q;
-  logic [8:0]  addr_q;
-  logic [31:0] din_q;
-  logic        bist_en_q;
-  logic        bist_men_q;
-  logic        bist_wen_q;
-  logic        bist_ren_q;
-  logic [8:0]  bist_addr_q;
-  logic [31:0] bist_din_q;
-  logic [31:0] dout;
-  logic [31:0] rdata_q;
+  logic        mem_men;
+  logic        mem_wen;
+  logic        mem_ren;
+  logic [8:0]  mem_addr;
+  logic [31:0] mem_din;
+  logic [31:0] mem_dout;
+  logic        mem_bist_en;
+  logic        mem_bist_men;
+  logic        mem_bist_wen;
+  logic        mem_bist_ren;
+  logic [8:0]  mem_bist_addr;
+  logic [31:0] mem_bist_din;
 
-  // FUNCTIONAL AND WINDOW INPUTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      men_q <= 1'b0;
-      wen_q <= 1'b0;
-      ren_q <= 1'b0;
-    end else if (win_sel) begin
-      men_q <= win_req;
-      wen_q <= win_req & win_we;
-      ren_q <= win_req & ~win_we;
-    end else begin
-      men_q <= req;
-      wen_q <= req & we;
-      ren_q <= req & ~we;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (win_sel) begin
-      if (win_req) begin
-        addr_q <= win_addr;
-        din_q  <= win_wdata;
-      end
-    end else if (req) begin
-      addr_q <= addr;
-      din_q  <= wdata;
-    end
-  end
-
-  // BIST INPUTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_en_q  <= 1'b0;
-      bist_men_q <= 1'b0;
-      bist_wen_q <= 1'b0;
-      bist_ren_q <= 1'b0;
-    end else begin
-      bist_en_q  <= bist_en;
-      bist_men_q <= bist_men;
-      bist_wen_q <= bist_wen;
-      bist_ren_q <= bist_ren;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (bist_men) begin
-      bist_addr_q <= bist_addr;
-      bist_din_q  <= bist_din;
-    end
-  end
+  // REGISTERS
+  ram_sp_ports #(
+    .DATA_WIDTH (32),
+    .ADDR_WIDTH (9)
+  ) u_ports (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req           (req),
+    .we            (we),
+    .addr          (addr),
+    .wdata         (wdata),
+    .rdata         (rdata),
+    .win_sel       (win_sel),
+    .win_req       (win_req),
+    .win_we        (win_we),
+    .win_addr      (win_addr),
+    .win_wdata     (win_wdata),
+    .bist_en       (bist_en),
+    .bist_men      (bist_men),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_addr     (bist_addr),
+    .bist_din      (bist_din),
+    .mem_men       (mem_men),
+    .mem_wen       (mem_wen),
+    .mem_ren       (mem_ren),
+    .mem_addr      (mem_addr),
+    .mem_din       (mem_din),
+    .mem_dout      (mem_dout),
+    .mem_bist_en   (mem_bist_en),
+    .mem_bist_men  (mem_bist_men),
+    .mem_bist_wen  (mem_bist_wen),
+    .mem_bist_ren  (mem_bist_ren),
+    .mem_bist_addr (mem_bist_addr),
+    .mem_bist_din  (mem_bist_din)
+  );
 
   // MACRO
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men_q),
-    .A_WEN       (wen_q),
-    .A_REN       (ren_q),
-    .A_ADDR      (addr_q),
-    .A_DIN       (din_q),
+    .A_MEN       (mem_men),
+    .A_WEN       (mem_wen),
+    .A_REN       (mem_ren),
+    .A_ADDR      (mem_addr),
+    .A_DIN       (mem_din),
     .A_DLY       (1'b1),
-    .A_DOUT      (dout),
+    .A_DOUT      (mem_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en_q),
-    .A_BIST_MEN  (bist_men_q),
-    .A_BIST_WEN  (bist_wen_q),
-    .A_BIST_REN  (bist_ren_q),
-    .A_BIST_ADDR (bist_addr_q),
-    .A_BIST_DIN  (bist_din_q),
+    .A_BIST_EN   (mem_bist_en),
+    .A_BIST_MEN  (mem_bist_men),
+    .A_BIST_WEN  (mem_bist_wen),
+    .A_BIST_REN  (mem_bist_ren),
+    .A_BIST_ADDR (mem_bist_addr),
+    .A_BIST_DIN  (mem_bist_din),
     .A_BIST_BM   ({32{1'b1}})
   );
-
-  // READ DATA
-  always_ff @(posedge clk) begin
-    rdata_q <= dout;
-  end
-
-  assign rdata = rdata_q;
 
 endmodule
