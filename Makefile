@@ -100,3 +100,20 @@ runs/layout.png: $(FLOW)/detail_place.odb scripts/picture.tcl
 picture: runs/layout.png
 
 .PHONY: all synth floorplan place decap timing floorplan-check early picture
+
+# SIGN-OFF
+
+# The landing checks of the function: lock, design, the bench and mutants.
+function:
+	signoff run signoff/sirsalis.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+
+# The landing checks together, with one summary line.
+ci:
+	scripts/ci.sh
+
+# STIMULUS
+
+cases:
+	python3 model/generate.py
+
+.PHONY: function ci cases

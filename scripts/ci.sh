@@ -1,0 +1,45 @@
+#!/bin/bash
+# Runs the landing checks side by side and prints one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        echo "PASS $name"
+        return 0
+    fi
+    echo "FAIL $name (last lines of build/ci/$name.log)"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+    return 1
+}
+
+# FUNCTION AND FLOW IN PARALLEL
+step function make function &
+function_job=$!
+step flow make place &
+flow_job=$!
+
+wait $function_job && passed=$((passed + 1)) || failed=$((failed + 1))
+if wait $flow_job; then
+    passed=$((passed + 1))
+
+    # CHECKS ON THE PLACED DESIGN
+    for target in equiv early floorplan-check; do
+        if step "$target" make "$target"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+        fi
+    done
+else
+    failed=$((failed + 4))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
