@@ -12,6 +12,7 @@ comma = ,
 space = $(empty) $(empty)
 
 include tools/tools.mk
+include tests/units/unit.mk
 
 all: place
 

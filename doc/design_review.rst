@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work. Each
 finding below comes with a failing case, and the plan was changed for each.
-A second round of cases came later and is listed after the first. The last column names the test or run that covers the
-finding, and says so where it is not covered yet.
+A second round of cases came later and is listed after the first. The
+last column names the test or run that covers the finding, and says so
+where it is not covered yet.
 
 First round
 -----------
@@ -154,8 +155,9 @@ Second round
      - Serious
      - The best-state search and every metric comparison stay within the
        tracked parity set, which toggles after each 5/16 symbol.
-     - ``acs_array`` unit test over 10,000 symbols; bench runs ``workload``
-       and ``acquire_*``.
+     - Unit test ``acs_parity`` (``make unit``): 20,000 symbols with the
+       untracked set ahead; it fails with 10,179 misses when the best-state
+       search ignores parity. Bench runs ``workload`` and ``acquire_*``.
    * - 17
      - rst_n released during an SPI frame lets the shifter start in the middle
        of a data byte and decode the rest as a command.

@@ -19,6 +19,13 @@ step() {
     return 1
 }
 
+# UNIT TESTS
+if step unit make unit; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
 # FUNCTION AND FLOW IN PARALLEL
 step function make function &
 function_job=$!
