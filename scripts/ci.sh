@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the landing checks side by side and prints one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +31,6 @@ function_job=$!
 step flow make place &
 flow_job=$!
 
-wait $function_job && passed=$((passed + 1)) || failed=$((failed + 1))
 if wait $flow_job; then
     passed=$((passed + 1))
 
@@ -46,6 +44,12 @@ if wait $flow_job; then
     done
 else
     failed=$((failed + 4))
+fi
+
+if wait $function_job; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
 fi
 
 echo "$passed passed, $failed failed"
