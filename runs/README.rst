@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run that decided something. Figures are at the slow corner
+(slow_1p08V_125C) with 5% derates and 0.26 ns setup uncertainty, with ideal
+clocks until a clock tree exists. A dash marks a figure that the stage does
+not have yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `synthesis-lanes <synthesis-lanes.rst>`_
+     - 8e93c5e
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 64,942 cells (core, MAC_LANES = 2)
+   * - `placement-1 <placement-1.rst>`_
+     - 8e93c5e
+     - detailed placement
+     - +0.199
+     - 0
+     - -0.705
+     - \-
+     - \-
+     - die 3,778 x 2,288 um, 48.6% placed
+   * - `bench-1 <bench-1.rst>`_
+     - 1da3351
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `mutants-1 <mutants-1.rst>`_
+     - 7bc8386
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+The hold figure of placement-1 is before hold repair, which follows the
+clock tree.
