@@ -84,7 +84,8 @@
       "+test=resets",
       "+test=overflow",
       "+test=late",
-      "+test=bist"
+      "+test=bist",
+      "+test=flip"
     ]
   },
   "spec": "doc/plan.rst",

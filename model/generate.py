@@ -107,7 +107,7 @@ def run_case(name, case, tables):
     regs = [ctrl, 0, initial.mu_exp, initial.loop_kp, initial.loop_ki,
             registers.latency, initial.lock_thresh, initial.lock_window,
             2 * case["symbols"], case["symbols"], case["cycles"], offset, lock_symbol]
-    result = dict(samples=(sample_re, sample_im), symbols=sent, regs=regs)
+    result = dict(samples=(sample_re, sample_im), symbols=sent, regs=regs, final=final_words(model))
     error_db = 10 * np.log10(np.mean(trace.error_power[-500:]))
     summary = dict(lock=lock_symbol, flips=trace.flips, offset=offset, bytes=len(checked),
                    errors=len(errors), clipped=clipped, error_db=round(float(error_db), 1))
@@ -125,12 +125,23 @@ def run_case(name, case, tables):
     return result, summary, failures
 
 
+def final_words(model):
+    """NCO_FREQ and the 24 tap words at the end of the stream, as the host reads them."""
+    words = [(model.freq >> 8) & 0xFFFF]
+    for k in range(receiver.TAPS):
+        real = (int(model.tap_re[k]) >> receiver.TAP_EXTRA) & 0xFFFF
+        imag = (int(model.tap_im[k]) >> receiver.TAP_EXTRA) & 0xFFFF
+        words.append(imag << 16 | real)
+    return words
+
+
 def write_case(folder, result):
     sample_re, sample_im = result["samples"]
     lines = [f"{(int(q) & 0xFFF) << 12 | (int(i) & 0xFFF):06x}" for i, q in zip(sample_re, sample_im)]
     write_lines(folder / "samples.hex", lines)
     write_lines(folder / "symbols.hex", [f"{int(a):x}" for a in result["symbols"]])
     write_lines(folder / "regs.hex", [f"{value & 0xFFFF:04x}" for value in result["regs"]])
+    write_lines(folder / "final.hex", [f"{value:08x}" for value in result["final"]])
 
 
 def main():
