@@ -55,5 +55,15 @@ not have yet.
      - \-
      - \-
 
+   * - `mutants-2 <mutants-2.rst>`_
+     - 357da54
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree.

@@ -51,3 +51,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four chains are stitched after placement, and scan_en acts only in test mode"
