@@ -74,14 +74,10 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay -clock core_clk -max 4.35 [get_ports {scan_out[*] bist_done bist_fail}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 
-# The chains' last flops drive scan_out through a slow pad, and the pins
-# carry scan data only in test mode, where scan.sdc times them at 25 MHz.
-set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
-# Keeps the hold check of the scan outputs on the launch edge.
-set_multicycle_path -hold 1 -to [get_ports {scan_out[*]}]
-
 # bist_done and bist_fail are static once set and are read by the tester long
-# after, so their pad delay may spread over four core cycles.
+# after, so their pad delay may spread over four core cycles. The bench
+# asserts in every run that each holds for at least four core cycles after
+# it changes.
 set_multicycle_path -setup 4 -to [get_ports {bist_done bist_fail}]
 # Keeps the hold check of the status pins on the launch edge.
 set_multicycle_path -hold 3 -to [get_ports {bist_done bist_fail}]

@@ -41,6 +41,9 @@ set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 set strip [expr {round(20.0 * $dbu)}]
 
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [[[pad_instance $block test_mode] findITerm p2c] getNet]
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
@@ -65,11 +68,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set source [net_of $block [$inst findITerm Q]]
   }
 
-  # The RTL ties each scan output low. The pad leaves the tie and is driven
-  # by the chain's last flop.
+  # The RTL ties each scan output low, and the interface keeps it low outside
+  # test mode. The pad leaves the tie and is driven by the chain's last flop
+  # through an AND with test_mode, placed beside that flop.
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  $gate setLocation {*}[[lindex $order end] getLocation]
+  $gate setPlacementStatus PLACED
   set pad_pin [[pad_instance $block "scan_out\[$chain\]"] findITerm c2p]
   $pad_pin disconnect
-  $pad_pin connect $source
+  $pad_pin connect $gated
   puts "chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
