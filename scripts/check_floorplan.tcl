@@ -168,15 +168,33 @@ proc pad_of {block port} {
   }
   return ""
 }
+
+# Outside test mode each scan output must stay low, so the chain's end
+# reaches its pad through an AND with test_mode.
+proc chain_end {block port test_mode} {
+  foreach iterm [[[[pad_of $block $port] findITerm c2p] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_and2_1" || [[$iterm getMTerm] getName] ne "X"} continue
+    if {[[$gate findITerm B] getNet] eq $test_mode} {
+      return [[$gate findITerm A] getNet]
+    }
+  }
+  return ""
+}
+set test_mode [[[pad_of $block test_mode] findITerm p2c] getNet]
+
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[[pad_of $block "scan_in\[$chain\]"] findITerm p2c] getNet]
-  set out [[pad_of $block "scan_out\[$chain\]"] findITerm c2p]
+  set end [chain_end $block "scan_out\[$chain\]" $test_mode]
+  if {$end eq ""} {
+    fail "scan_out\[$chain\] is not gated by test_mode"
+  }
   set length 0
   set last ""
   while {$net ne "NULL"} {
-    if {[$out getNet] eq $net} break
+    if {$end eq $net} break
     set next ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
