@@ -70,13 +70,47 @@ $(eval $(call layout_stage,scan_stitch,place))
 $(eval $(call layout_stage,spares,scan_stitch))
 $(eval $(call layout_stage,detail_place,spares))
 
-# Decap goes in just before detailed routing. Until the clock tree and
-# routing stages exist it follows detailed placement.
-$(eval $(call layout_stage,decap,detail_place))
+STAGE_INPUTS_cts = $(SDC_FILES)
+STAGE_INPUTS_route = $(SDC_FILES)
+$(eval $(call layout_stage,cts,detail_place))
+
+# Decap goes in after the clock tree and before any routing.
+$(eval $(call layout_stage,decap,cts))
+$(FLOW)/decap.odb: export DECAP_FROM = cts
+$(eval $(call layout_stage,route,decap))
+$(eval $(call layout_stage,fill,route))
 
 floorplan: $(FLOW)/macros.odb $(FLOW)/pdn.odb
 place: $(FLOW)/detail_place.odb
+cts: $(FLOW)/cts.odb
 decap: $(FLOW)/decap.odb
+route: $(FLOW)/route.odb
+
+# GDS
+
+# The routed DEF is streamed with the kit's cell layouts, and the kit's own
+# scripts then add the seal ring round the die and the metal fill inside it.
+# Activ and poly fill are left out because they take far too long on a die
+# of this size.
+GDS = build/gds
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(GDS)/merged.gds: $(FLOW)/fill.odb scripts/gds.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/gds.py -rd def=$(FLOW)/final.def -rd output=$@ -rd die=$(GDS)/die.txt > $(GDS)/merge.log 2>&1 || { tail -20 $(GDS)/merge.log; exit 1; }
+	@tail -1 $(GDS)/merge.log
+
+# The kit's seal ring script hands its width to the cell's extent along y
+# and its height to x, so the die's sizes are passed crosswise.
+$(GDS)/sealed.gds: $(GDS)/merged.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
+	  -rd width=$$(cut -d' ' -f2 $(GDS)/die.txt) -rd height=$$(cut -d' ' -f1 $(GDS)/die.txt) > $(GDS)/sealring.log 2>&1 || { tail -20 $(GDS)/sealring.log; exit 1; }
+
+$(GDS)/$(TOP).gds: $(GDS)/sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< > $(GDS)/fill.log 2>&1 || { tail -20 $(GDS)/fill.log; exit 1; }
+
+gds: $(GDS)/$(TOP).gds
 
 # CHECKS
 
@@ -100,13 +134,13 @@ runs/layout.png: $(FLOW)/detail_place.odb scripts/picture.tcl
 
 picture: runs/layout.png
 
-.PHONY: all synth floorplan place decap timing floorplan-check early picture
+.PHONY: all synth floorplan place cts decap route gds timing floorplan-check early picture
 
 # SIGN-OFF
 
-# The landing checks of the function: lock, design, the bench and mutants.
+# The landing checks of the function: lock, design, the bench, coverage and mutants.
 function:
-	signoff run signoff/sirsalis.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+	signoff run signoff/sirsalis.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 # The landing checks together, with one summary line.
 ci:

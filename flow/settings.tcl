@@ -132,3 +132,56 @@ set scan_swap {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# CLOCK TREE
+
+# Liberty caps every fanout at 8, clock nets included, so leaf clusters stay
+# at 8 sinks. The trunk from the north pad needs no buffer distance.
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set modes {func bist scan}
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set setup_margin 0.0
+set hold_margin 0.15                   ;# sign-off reads hold about 35 ps below the flow
+
+# ROUTING
+
+# Metal2 and Metal3 carry most of the short nets, so they keep more room
+# than the upper layers, which are shared with the SRAM straps.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set bottom_routing_layer Metal2
+set top_routing_layer Metal5
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                  ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set global_route_least_slack -0.1      ;# detailed routing starts only above this slack
+set extraction_rules $platform/IHP_rcx_patterns.rules
+
+# TIMING SUMMARY
+
+# Prints the worst and the total negative slack of each mode and corner,
+# setup and hold, and returns the worst of all.
+proc report_scenes {stage} {
+  set worst inf
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      set line [format "%-16s %-10s" $stage $scene]
+      foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set total 0.0
+        foreach path $paths {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        set slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -scenes $scene] { get_property $path slack }]]
+        set worst [expr {min($worst, $slack)}]
+        append line [format "  %s %8.3f ns tns %9.3f ns" $check $slack $total]
+      }
+      puts $line
+    }
+  }
+  return $worst
+}
