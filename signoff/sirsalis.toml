@@ -52,6 +52,22 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+[[macro]]
+name = "bondpad_70x70"
+
+# The I/O cells come in with one library LEF and GDS, given here through
+# one of its cells.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+# BOARD LOADS
+
+[[timing.macro_pin]]
+name = ["u_pad_bit_*/pad", "u_pad_spi_miso/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_scan_out_*/pad"]
+reason = "each output pad drives the 10 pF board load, beyond the limits its Liberty states but within its tables"
+
 # SCAN
 
 [[inserted]]
