@@ -36,6 +36,15 @@ not have yet.
      - \-
      - \-
      - die 3,778 x 2,288 um, 48.6% placed
+   * - `route-1 <route-1.rst>`_
+     - ea95604
+     - GDS
+     - +0.863
+     - 0
+     - +0.056
+     - 1 gcell edge
+     - 0 router, 19,080 deck
+     - die 3,778 x 2,288 um
    * - `bench-1 <bench-1.rst>`_
      - 1da3351
      - RTL bench
@@ -66,4 +75,5 @@ not have yet.
      - \-
 
 The hold figure of placement-1 is before hold repair, which follows the
-clock tree.
+clock tree. In route-1 the timing is extracted, hold at the fast corner,
+and the DRC column gives the router's count and the kit deck's markers.
