@@ -45,6 +45,15 @@ not have yet.
      - 1 gcell edge
      - 0 router, 19,080 deck
      - die 3,778 x 2,288 um
+   * - `signoff-partial-1 <signoff-partial-1.rst>`_
+     - 1af3231
+     - sign-off without decks
+     - +0.741
+     - 0
+     - +0.011
+     - \-
+     - \-
+     - core 3.48 mm2
    * - `bench-1 <bench-1.rst>`_
      - 1da3351
      - RTL bench
