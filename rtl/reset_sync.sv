@@ -20,7 +20,15 @@ module reset_sync (
   end
 
   // In scan the raw reset drives the domain directly, so that shifting
-  // through the two flops never resets the flops behind them.
-  assign rst_out_n = test_mode ? rst_n : sync_q;
+  // through the two flops never resets the flops behind them. The bypass is
+  // one kept kit cell, because synthesis otherwise merges it into the reset
+  // logic and the raw reset then reaches the domain past the synchronizer.
+  (* keep *)
+  sg13g2_mux2_1 u_bypass (
+    .A0 (sync_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
