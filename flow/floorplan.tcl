@@ -43,12 +43,14 @@ foreach inst [$block getInsts] {
 
 # The core is as wide as a macro strip with its gaps, and as tall as the
 # utilization asks once the cells have grown by the tree, repair and spares.
+# One more gap at the east end keeps rows beside the last macros, so that
+# the rows span the whole core: sign-off takes the core from the rows.
 set strip_width 0.0
 foreach name $north_strip {
   set master [[find_macro $block $name] getMaster]
   set strip_width [expr {$strip_width + [$master getWidth] / double($dbu)}]
 }
-set gap_count [expr {[llength $north_strip] - 1}]
+set gap_count [llength $north_strip]
 set core_width [expr {ceil(($strip_width + $gap_count * $macro_gap) / $site_width) * $site_width}]
 set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
@@ -192,6 +194,26 @@ set io_pads [lmap inst [$block getInsts] {
 }]
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $io_pads
 remove_io_rows
+
+# Signal ports are drawn on the bond pads' Metal5 plate rather than their
+# TopMetal2 opening, since signals stay on Metal1 to Metal5. The plate is
+# the same 70 um square on every metal, so the port keeps its place.
+set signal_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $signal_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 global_connect
 
 write_db $out/floorplan.odb

@@ -32,7 +32,7 @@ set thread_count 8
 # FLOORPLAN
 
 set utilization 0.52
-set layout_growth 1.18                 ;# clock tree, repair and spares over the scan netlist
+set layout_growth 1.12                 ;# clock tree, repair and spares over the scan netlist
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
