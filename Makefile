@@ -72,13 +72,15 @@ $(eval $(call layout_stage,detail_place,spares))
 
 STAGE_INPUTS_cts = $(SDC_FILES)
 STAGE_INPUTS_route = $(SDC_FILES)
+STAGE_INPUTS_hold_eco = $(SDC_FILES)
 $(eval $(call layout_stage,cts,detail_place))
 
 # Decap goes in after the clock tree and before any routing.
 $(eval $(call layout_stage,decap,cts))
 $(FLOW)/decap.odb: export DECAP_FROM = cts
 $(eval $(call layout_stage,route,decap))
-$(eval $(call layout_stage,fill,route))
+$(eval $(call layout_stage,hold_eco,route))
+$(eval $(call layout_stage,fill,hold_eco))
 
 floorplan: $(FLOW)/macros.odb $(FLOW)/pdn.odb
 place: $(FLOW)/detail_place.odb

@@ -7,18 +7,7 @@ read_db $out/detail_place.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# MODES AND CORNERS
-
-# Every mode is timed at the slow corner for setup and at the fast one for
-# hold, each corner a scene of its own so that a generated clock never mixes
-# the two.
-foreach mode $modes {
-  read_sdc -mode $mode constraints/$mode.sdc
-}
-foreach mode $modes {
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-}
+define_scenes 0
 
 # TREES
 

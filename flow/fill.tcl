@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $out/route.odb
+read_db $out/hold_eco.odb
 
 # FILLER CELLS
 

@@ -7,19 +7,8 @@ read_db $out/decap.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# MODES AND CORNERS
-
 set ::clock_tree_built 1
-foreach mode $modes {
-  read_sdc -mode $mode constraints/$mode.sdc
-}
-foreach mode $modes {
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+define_scenes 1
 
 # GLOBAL ROUTE
 
@@ -67,6 +56,7 @@ write_db $out/route.odb
 
 # The database is written first, since extraction drops the router's patches.
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+write_spef $out/route.spef
 report_scenes "detailed route"
 report_clock_latency -digits 3
 report_clock_skew -digits 3

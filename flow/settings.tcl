@@ -146,6 +146,7 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 set setup_margin 0.0
 set hold_margin 0.15                   ;# sign-off reads hold about 35 ps below the flow
+set routed_hold_margin 0.1             ;# on extracted wires, ahead of sign-off's own extraction
 
 # ROUTING
 
@@ -159,6 +160,26 @@ set antenna_margin 30                  ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set global_route_least_slack -0.1      ;# detailed routing starts only above this slack
 set extraction_rules $platform/IHP_rcx_patterns.rules
+
+# MODES AND CORNERS
+
+# Every mode is timed at the slow corner for setup and at the fast one for
+# hold, each corner a scene of its own so that a generated clock never mixes
+# the two. Once the trees are built, their clocks are propagated.
+proc define_scenes {propagated} {
+  foreach mode $::modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+  foreach mode $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    if {$propagated} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
 
 # TIMING SUMMARY
 

@@ -1,0 +1,35 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db $out/route.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set ::clock_tree_built 1
+define_scenes 1
+
+# The routed database keeps the router's patches, which extraction would
+# drop, so the routed parasitics come from the routing stage's SPEF.
+read_spef $out/route.spef
+report_scenes "routed"
+
+# HOLD ECO
+
+# The global routes misjudge some short hold paths by up to 80 ps, so the
+# routed paths are padded again before fill, and only the nets that the
+# repair touched are routed anew.
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -output_drc $out/hold_eco_drc.rpt
+check_antennas -report_file $out/hold_eco_antenna.rpt
+
+write_db $out/hold_eco.odb
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_scenes "hold ECO"
