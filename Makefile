@@ -16,6 +16,8 @@ include tests/units/unit.mk
 
 all: place
 
+include scripts/checks.mk
+
 # CONTENT STAMPS
 
 # A stage runs again only when the content of one of its inputs changed.
