@@ -17,6 +17,7 @@ include tests/units/unit.mk
 all: place
 
 include scripts/checks.mk
+include tests/gate/gate.mk
 
 # CONTENT STAMPS
 
