@@ -151,6 +151,22 @@ function:
 ci:
 	scripts/ci.sh
 
+# WHOLE SIGN-OFF
+
+# The chip is rebuilt to GDS, then the sign-off command and the project's
+# own checks all run, and the target fails if any of them failed. Pass
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = gate checks
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/sirsalis.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory -k $$target || status=1; done; \
+	exit $$status
+
+.PHONY: signoff
+
 # STIMULUS
 
 cases:
