@@ -117,6 +117,25 @@ $(GDS)/$(TOP).gds: $(GDS)/sealed.gds
 
 gds: $(GDS)/$(TOP).gds
 
+# HAND-OFF VIEWS
+
+# Netlist, abstract, SPEF and constraints come with the typical view, and
+# each corner's timing model from a session of its own.
+VIEWS = build/views
+VIEW_CORNERS = slow typ fast
+
+$(VIEWS)/$(TOP)_%.lib: $(FLOW)/fill.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(GDS)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEWS)/$(TOP).gds
+
+.PHONY: views
+
 # CHECKS
 
 floorplan-check: $(FLOW)/detail_place.odb
