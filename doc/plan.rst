@@ -493,38 +493,40 @@ ram_surv0/1 (1P_512x64)       784.48 x 191.34  2,152.8
 
 Each strip is 2,737 um of macros. Four gaps of 50 um carry the north and
 south pad nets through the strips on Metal2 to Metal5, since the macros
-block Metal1 to Metal4 and their supply straps take Metal5 over them. The
-core is thus 2,937.6 um wide. Outside the core we keep 100 um for the core
-ring and the pad nets, so the die is 2,937.6 + 2 x (140 + 180 + 100) =
-3,778 um wide. Rows are cut 12 um above and below each macro and 25 um
-at its sides, so no cells stand in the gaps.
+block Metal1 to Metal4 and their supply straps take Metal5 over them. A
+fifth gap's width at the east end keeps rows beside ram_surv0 and
+ram_surv1. Sign-off takes the core's extent from the rows, so without them
+it would measure the core as the logic band alone while still counting the
+macros. The core is thus 2,987.5 um wide. Outside the core we keep 100 um
+for the core ring and the pad nets, so the die is 2,987.5 + 2 x (140 +
+180 + 100) = 3,828 um wide. Rows are cut 12 um above and below each macro
+and 25 um at its sides, so no cells stand in the gaps between macros.
 
 Utilization is measured as sign-off measures it, as the area of the
 standard cells without filler and decap plus the macros over the core area. The macros take
 0.850 mm². The core height H follows from the cell area A of the scan
-netlist, grown by 18% for the clock tree, repair and spares, and is rounded
+netlist, grown by 12% for the clock tree, repair and spares, and is rounded
 up to whole rows of 3.78 um::
 
-   H = (1.18 A + 0.850 mm²) / (0.52 x 2.9376 mm)
+   H = (1.12 A + 0.850 mm²) / (0.52 x 2.9875 mm)
 
 =======  ================  ===========================  ===============================
 A (mm²)  Core height (um)  Die height (um)              Logic band at the east end (um)
 =======  ================  ===========================  ===============================
-0.70     1,100.0           1,950, set by the west pads  693
-0.75     1,137.8           1,978                        731
-1.00     1,330.6           2,171                        924
-1.19     1,478.0           2,318                        1,071
+0.70     1,054.6           1,950, set by the west pads  648
+0.75     1,088.6           1,950, set by the west pads  682
+1.00     1,270.1           2,111                        863
+1.14     1,372.1           2,213                        965
 =======  ================  ===========================  ===============================
 
-The west pads set the die height while A stays below 0.72 mm². The first
-synthesis of the full RTL gave 69,426 cells with 9,867 flops and
-1.045 mm² of standard cells, which is 1.19 mm² once the flops are scan
-flops. That makes the core 2,937.6 x 1,478.0 um and the die 3,778 x 2,318
-um. RTL freeze fixes A and with it the die. If the layout grows by more or
-less than 18%, the factor is corrected from the placed design so that the
-final layout measures 52%. If the cells come out far smaller, the
-floorplan changes (ram_cos and ram_sin leave the strips), and the core is
-not filled with logic.
+The west pads set the die height while A stays below 0.78 mm². The full
+RTL synthesizes to 65,135 cells with 9,795 flops, and its scan netlist has
+1.144 mm² of standard cells. That makes the core 2,987.5 x 1,372.1 um and
+the die 3,828 x 2,213 um. The growth of 12% was measured on the routed
+layout (1.286 mm² of standard cells without filler and decap), where the
+first floorplan had assumed 18%. RTL freeze fixes A and with it the die. If
+the cells come out far smaller, the floorplan changes (ram_cos and ram_sin
+leave the strips), and the core is not filled with logic.
 
 The logic band between the strips keeps the order of the data flow. The
 capture and FIFO stand at the west edge next to the sample pads, the
