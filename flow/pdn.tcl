@@ -114,6 +114,23 @@ foreach inst [$block getInsts] {
   odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] \
     $left $low $right $high STRIPE
 }
+
+# The supply pads and their bond pads join their own TopMetal1 and
+# TopMetal2 pins with vias on another pitch, which pdngen's arrays over the
+# same pins would break. Those pins leave the nets while the links are
+# joined and come back afterwards.
+set pad_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isPad] && [$master getType] ne "COVER"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    lappend pad_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_links -existing
@@ -121,6 +138,10 @@ add_pdn_connect -grid pad_links -layers {Metal3 TopMetal2}
 add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
 
 pdngen
+foreach pin $pad_pins {
+  lassign $pin iterm net
+  $iterm connect $net
+}
 global_connect
 
 write_db $out/pdn.odb
