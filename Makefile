@@ -93,10 +93,11 @@ route: $(FLOW)/route.odb
 
 # GDS
 
-# The routed DEF is streamed with the kit's cell layouts, and the kit's own
-# scripts then add the seal ring round the die and the metal fill inside it.
-# Activ and poly fill are left out because they take far too long on a die
-# of this size.
+# The routed DEF is streamed with the kit's cell layouts, and the kit's seal
+# ring script then draws the ring round the die. The kit's fill script adds
+# only the top metals: its Activ and poly step does not finish on a die of
+# this size, and its metal fill leaves the logic under the density limit.
+# Our own tiled fill does Activ, GatPoly and Metal1 to Metal5.
 GDS = build/gds
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -112,8 +113,12 @@ $(GDS)/sealed.gds: $(GDS)/merged.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
 	  -rd width=$$(cut -d' ' -f2 $(GDS)/die.txt) -rd height=$$(cut -d' ' -f1 $(GDS)/die.txt) > $(GDS)/sealring.log 2>&1 || { tail -20 $(GDS)/sealring.log; exit 1; }
 
-$(GDS)/$(TOP).gds: $(GDS)/sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< > $(GDS)/fill.log 2>&1 || { tail -20 $(GDS)/fill.log; exit 1; }
+$(GDS)/top_metal_fill.gds: $(GDS)/sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $< > $(GDS)/top_metal_fill.log 2>&1 || { tail -20 $(GDS)/top_metal_fill.log; exit 1; }
+
+$(GDS)/$(TOP).gds: $(GDS)/top_metal_fill.gds scripts/fill.py
+	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ > $(GDS)/fill.log 2>&1 || { tail -20 $(GDS)/fill.log; exit 1; }
+	@tail -1 $(GDS)/fill.log
 
 gds: $(GDS)/$(TOP).gds
 
