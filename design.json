@@ -85,7 +85,8 @@
       "+test=overflow",
       "+test=late",
       "+test=bist",
-      "+test=flip"
+      "+test=flip",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

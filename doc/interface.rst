@@ -445,6 +445,32 @@ Resets
 rst_n, the datapath reset and spi_cs_n are held off the internal logic in scan
 mode, where rst_n alone resets every flop.
 
+Scan mode
+---------
+
+With test_mode high the sample and SPI domains run on core_clk. With scan_en
+low every flop then takes the rising edge of core_clk and the chip works as in
+operation, with these differences at the pins:
+
+* The sample port takes smp_data and smp_valid on every rising edge of
+  core_clk. An edge writes a pair into the FIFO when smp_valid was high on the
+  edge before, with the data of that edge as I and its own data as Q. A source
+  therefore sends I with smp_valid high on one edge and Q on the next.
+* The SPI port takes a MOSI bit on every rising edge of core_clk, and MISO
+  changes on the same edge, so the host reads each bit after the edge that
+  takes the MOSI bit of the same position. spi_cs_n only enables MISO. A frame
+  starts on the first rising edge after test_mode rises, or after rst_n rises
+  in scan mode, and lasts until test_mode falls. The first word of a read
+  frame is not defined, because the turnaround is shorter than the transfer
+  to core_clk, so the host starts reading one address early.
+* scan_out carries the chains of the netlist and is not defined in the RTL.
+
+test_mode may rise while core_clk, smp_clk and spi_sclk are low, and fall
+while core_clk is high and smp_clk and spi_sclk are low, with spi_cs_n high
+and scan_en low. The clock multiplexers then make no extra rising edge, and
+the chip keeps its state across the change. With scan_en high the flops shift
+along the chains.
+
 Self-test
 ---------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import dataclasses
 import pathlib
 import sys
@@ -26,6 +27,31 @@ CASES = {
     "slow_bursty": dict(first=4000, symbols=2000, cycles=80, channel=LOWER, phase=3.0, seed=2),
     "acquire_even": dict(first=6000, symbols=1800, cycles=40, channel=RATED, phase=5.0, seed=3),
     "acquire_odd": dict(first=6001, symbols=1800, cycles=40, channel=RATED, phase=0.5, seed=4),
+}
+
+# WINDOW WRITES
+# (select, address, word) as the host writes them after the tables
+SEL_TAP0 = 0
+SEL_TAP1 = 1
+SEL_COS = 8
+
+# LIMIT CASES
+# saturation: a weak stream a quarter turn off, starting on the second sample
+# of a symbol, with odd tap 9 at -2.0j as the only tap. The equalizer needs
+# about -3.3j there, so the updates keep driving its Q part into the lower
+# tap limit.
+# rounding: a constant sample 2j through tap 8 at 1.0 gives y = 16j, and cos
+# entry 0 at 15330 puts every derotated sample 480/32768 LSB below the point
+# where it rounds up to 8j. z = 7j lies just below the rounding point of the
+# branch metric input too, so every branch metric is 0.
+WEAK = dataclasses.replace(RATED, amplitude=0.15, carrier_offset=0.0)
+
+LIMIT_CASES = {
+    "saturation": dict(first=4000, symbols=300, cycles=40, channel=WEAK, phase=np.pi / 2, seed=5,
+                       skip=1, window=[(SEL_TAP0, 4, 0x00000000), (SEL_TAP1, 4, 0x80000000)],
+                       carrier=False, acquire=False),
+    "rounding": dict(symbols=200, cycles=40, constant=(0, 2), window=[(SEL_COS, 0, 15330)],
+                     adapt=False, carrier=False, acquire=False),
 }
 
 CTRL_RUN = 0x01
@@ -68,7 +94,8 @@ def symbol_offset(decided, sent):
     return max(scores, key=scores.get)
 
 
-def run_case(name, case, tables):
+def transmitted(case):
+    """Sent symbols and the quantized samples of the case's stream."""
     rng = np.random.default_rng(case["seed"])
     total = case["first"] + case["symbols"] + 8
     aidx = rng.integers(0, 4, total)
@@ -76,8 +103,44 @@ def run_case(name, case, tables):
     link = dataclasses.replace(case["channel"], carrier_phase=case["phase"])
     samples = channel.received(aidx, index, case["first"], case["symbols"], link, case["seed"] + 100)
     sample_re, sample_im, clipped = channel.quantize(samples)
+    sent = aidx[case["first"]:case["first"] + case["symbols"]]
+    return sent, sample_re, sample_im, clipped
 
-    registers = receiver.Registers(latency=LATENCY_SYMBOLS * case["cycles"])
+
+def case_registers(case):
+    """Reset values, except LATENCY and the enables that the case turns off."""
+    return receiver.Registers(latency=LATENCY_SYMBOLS * case["cycles"], adapt=case.get("adapt", True),
+                              carrier=case.get("carrier", True), acquire=case.get("acquire", True))
+
+
+def register_words(registers, pairs, cycles, offset, lock_symbol):
+    """The 13 lines of regs.hex."""
+    ctrl = CTRL_RUN
+    ctrl |= CTRL_ADAPT if registers.adapt else 0
+    ctrl |= CTRL_CARRIER if registers.carrier else 0
+    ctrl |= CTRL_ACQUIRE if registers.acquire else 0
+    return [ctrl, 0, registers.mu_exp, registers.loop_kp, registers.loop_ki,
+            registers.latency, registers.lock_thresh, registers.lock_window,
+            pairs, pairs // 2, cycles, offset, lock_symbol]
+
+
+def apply_window(model, writes):
+    """The host's window writes after the tables, on the model's taps and tables."""
+    for select, address, word in writes:
+        real, imag = cpm.unpack(word)
+        if select in (SEL_TAP0, SEL_TAP1):
+            tap = 2 * address + select
+            model.tap_re[tap] = real << receiver.TAP_EXTRA
+            model.tap_im[tap] = imag << receiver.TAP_EXTRA
+        elif select == SEL_COS:
+            model.tab.cos[address] = real
+        else:
+            raise ValueError(f"window {select} has no place in the model")
+
+
+def run_case(name, case, tables):
+    sent, sample_re, sample_im, clipped = transmitted(case)
+    registers = case_registers(case)
     model = receiver.Receiver(registers, tables)
     trace = model.run(sample_re, sample_im)
 
@@ -85,7 +148,6 @@ def run_case(name, case, tables):
     lock = np.array(trace.lock)
     dropped = np.flatnonzero(~lock)
     lock_symbol = int(dropped[-1]) + 1 if len(dropped) else 0
-    sent = aidx[case["first"]:case["first"] + case["symbols"]]
     offset = symbol_offset(trace.decided, sent)
 
     # bytes as the bit port packs them, from symbol numbers 4b to 4b+3
@@ -102,11 +164,7 @@ def run_case(name, case, tables):
         if decided != cpm.pack_byte([sent[n - offset] for n in numbers]):
             errors.append(first)
 
-    ctrl = CTRL_RUN | CTRL_ADAPT | CTRL_CARRIER | CTRL_ACQUIRE
-    initial = receiver.Registers()
-    regs = [ctrl, 0, initial.mu_exp, initial.loop_kp, initial.loop_ki,
-            registers.latency, initial.lock_thresh, initial.lock_window,
-            2 * case["symbols"], case["symbols"], case["cycles"], offset, lock_symbol]
+    regs = register_words(registers, len(sample_re), case["cycles"], offset, lock_symbol)
     result = dict(samples=(sample_re, sample_im), symbols=sent, regs=regs, final=final_words(model))
     error_db = 10 * np.log10(np.mean(trace.error_power[-500:]))
     summary = dict(lock=lock_symbol, flips=trace.flips, offset=offset, bytes=len(checked),
@@ -122,6 +180,53 @@ def run_case(name, case, tables):
         failures.append("phase flipped")
     if name == "acquire_odd" and not trace.flips:
         failures.append("index phase never flipped")
+    return result, summary, failures
+
+
+def run_limit_case(name, case, tables):
+    """A case whose window writes put part of the datapath on a limit.
+
+    symbols.hex holds the transmitted symbols of a channel stream, and the
+    decided ones, from chip symbol 0, of a constant stream.
+    """
+    if "constant" in case:
+        sample_re = np.full(2 * case["symbols"], case["constant"][0], dtype=np.int64)
+        sample_im = np.full(2 * case["symbols"], case["constant"][1], dtype=np.int64)
+        clipped = 0
+    else:
+        sent, sample_re, sample_im, clipped = transmitted(case)
+        end = len(sample_re) - case["skip"] % 2
+        sample_re = sample_re[case["skip"]:end]
+        sample_im = sample_im[case["skip"]:end]
+
+    registers = case_registers(case)
+    model = receiver.Receiver(registers, copy.deepcopy(tables))
+    apply_window(model, case["window"])
+    trace = model.run(sample_re, sample_im)
+
+    lock = np.array(trace.lock)
+    dropped = np.flatnonzero(~lock)
+    lock_symbol = int(dropped[-1]) + 1 if len(dropped) else 0
+    if "constant" in case:
+        sent = np.array([trace.decided[n] for n in sorted(trace.decided)])
+        offset = 0
+    else:
+        offset = symbol_offset(trace.decided, sent)
+    regs = register_words(registers, len(sample_re), case["cycles"], offset, lock_symbol)
+    result = dict(samples=(sample_re, sample_im), symbols=sent, regs=regs, final=final_words(model),
+                  window=case["window"])
+
+    derotated = [z for pair in model.z.values() for z in pair]
+    lower_limits = [event for event in trace.tap_limits if event[2] == 1 and event[3] < 0]
+    summary = dict(lock=lock_symbol, offset=offset, decided=len(trace.decided), clipped=clipped,
+                   lower_q_limits=len(lower_limits), z_at_7j=derotated.count((0, 7)))
+    failures = []
+    if name == "saturation" and not any(tap % 2 == 1 for _, tap, _, _ in lower_limits):
+        failures.append("no odd tap reached the lower limit of its Q part")
+    if name == "rounding" and not set(derotated) <= {(0, 0), (0, 7)}:
+        failures.append("a derotated sample is neither 0 nor 7j")
+    if name == "rounding" and derotated.count((0, 7)) < len(derotated) // 2:
+        failures.append("too few derotated samples at 7j")
     return result, summary, failures
 
 
@@ -142,6 +247,9 @@ def write_case(folder, result):
     write_lines(folder / "symbols.hex", [f"{int(a):x}" for a in result["symbols"]])
     write_lines(folder / "regs.hex", [f"{value & 0xFFFF:04x}" for value in result["regs"]])
     write_lines(folder / "final.hex", [f"{value:08x}" for value in result["final"]])
+    if "window" in result:
+        write_lines(folder / "window.hex", [f"{select:x}{address:03x}{word:08x}"
+                                            for select, address, word in result["window"]])
 
 
 def main():
@@ -153,10 +261,13 @@ def main():
     tables = receiver.Tables()
     write_tables(args.output / "tables", tables)
     failed = False
-    for name, case in CASES.items():
-        if args.echo is not None:
-            case = dict(case, channel=dataclasses.replace(case["channel"], echo_gain=args.echo))
-        result, summary, failures = run_case(name, case, tables)
+    for name, case in list(CASES.items()) + list(LIMIT_CASES.items()):
+        if name in CASES:
+            if args.echo is not None:
+                case = dict(case, channel=dataclasses.replace(case["channel"], echo_gain=args.echo))
+            result, summary, failures = run_case(name, case, tables)
+        else:
+            result, summary, failures = run_limit_case(name, case, tables)
         write_case(args.output / name, result)
         print(name, " ".join(f"{key} {value}" for key, value in summary.items()))
         for failure in failures:

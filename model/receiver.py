@@ -62,6 +62,7 @@ class Trace:
     lock: list = field(default_factory=list)
     flips: list = field(default_factory=list)
     error_power: list = field(default_factory=list)
+    tap_limits: list = field(default_factory=list)   # (symbol, tap, part, sign) of each clipped update
 
 
 class Tables:
@@ -157,8 +158,12 @@ class Receiver:
         delta_re = e_re * x_re + e_im * x_im
         delta_im = e_im * x_re - e_re * x_im
         shift = self.reg.mu_exp + 7
-        self.tap_re = saturated(self.tap_re + rounded(delta_re, shift), TAP_BITS)
-        self.tap_im = saturated(self.tap_im + rounded(delta_im, shift), TAP_BITS)
+        sums = (self.tap_re + rounded(delta_re, shift), self.tap_im + rounded(delta_im, shift))
+        for part, total in enumerate(sums):
+            for tap in np.flatnonzero(saturated(total, TAP_BITS) != total):
+                self.trace.tap_limits.append((symbol, int(tap), part, int(np.sign(total[tap]))))
+        self.tap_re = saturated(sums[0], TAP_BITS)
+        self.tap_im = saturated(sums[1], TAP_BITS)
 
     # DEROTATOR
 
