@@ -131,3 +131,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan"]
 reason = "in scan the synchronizers are bypassed and rst_n resets every flop directly; the tester holds it high through shift and capture"
+
+# DECKS
+
+# Two of the kit's extra rule sets ran for over three hours on one core each
+# in the first whole run, so they are left out, as a release leaves them out
+# above 10,000 cells.
+[decks]
+extra_rules = false
