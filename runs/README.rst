@@ -72,7 +72,6 @@ not have yet.
      - \-
      - \-
      - \-
-
    * - `mutants-2 <mutants-2.rst>`_
      - 357da54
      - mutants
@@ -82,7 +81,45 @@ not have yet.
      - \-
      - \-
      - \-
+   * - `route-2 <route-2.rst>`_
+     - 4771bc2
+     - GDS
+     - +0.822
+     - 0
+     - +0.140
+     - 0
+     - 0 router
+     - die 3,828 x 2,213 um, 52.1%
+   * - `signoff-1 <signoff-1.rst>`_
+     - 4771bc2
+     - whole sign-off
+     - +0.732
+     - 0
+     - +0.137
+     - \-
+     - 52 density markers, drc stopped
+     - 1.289 mm2 of cells
+   * - `mutants-3 <mutants-3.rst>`_
+     - 8190baa
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `signoff-2 <signoff-2.rst>`_
+     - 0a8db4c
+     - whole sign-off
+     - +0.713
+     - 0
+     - +0.138
+     - \-
+     - 0 (main rules, density)
+     - 1.288 mm2 of cells, 52.2%
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
 and the DRC column gives the router's count and the kit deck's markers.
+From route-2 on the hold figure is after the routed hold ECO, and the
+sign-off rows give sign-off's own extraction.
