@@ -20,6 +20,8 @@ set_timing_derate -late 1.05 -net_delay
 
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad -from_pin c2p [all_inputs]
 set_load 10.0 [all_outputs]
+# One SPI host input and its trace.
+set_load 5.0 [get_ports spi_miso]
 
 # SAMPLE PORT
 
@@ -59,10 +61,12 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_miso]
 # spi_cs_n resets the shifter asynchronously, enters the core domain through
 # a synchronizer and opens the MISO pad through gates, so it is treated as an
 # asynchronous input. Its bound is far inside the 50 ns that the host leaves
-# before the first spi_sclk edge. The MISO enable is left out of the bound,
-# since the output delay of spi_miso would count into it, and the host reads
-# MISO only after the command byte.
+# before the first spi_sclk edge.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers]
+# The MISO pad drives while spi_cs_n is low. Its enable and release must
+# follow either edge of spi_cs_n within 10 ns. The 50 ns output delay of
+# spi_miso counts into a bound to the port, so the bound is 60 ns.
+set_max_delay 60.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # The shifter leaves reset and the synchronizer samples on later edges, so
 # spi_cs_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports spi_cs_n]

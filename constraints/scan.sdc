@@ -25,6 +25,8 @@ set_disable_timing -from A0 -to X [get_cells {u_core.u_*_mux.u_cell}]
 
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad -from_pin c2p [all_inputs]
 set_load 10.0 [all_outputs]
+# One SPI host input and its trace.
+set_load 5.0 [get_ports spi_miso]
 
 # TESTER STROBES
 

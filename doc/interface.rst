@@ -101,8 +101,8 @@ Pins
      - south
      - Scan chain outputs. Low while test_mode is low.
 
-Every output drives a 10 pF load. The chip has 6 VDD and 6 VSS core supply
-pads and 12 I/O supply pads. Their places are listed in the plan.
+Every output drives a 10 pF load, except spi_miso, which drives 5 pF. The
+chip has 6 VDD and 6 VSS core supply pads and 12 I/O supply pads. Their places are listed in the plan.
 
 Sample port
 -----------
@@ -197,6 +197,11 @@ The port uses SPI mode 0: MOSI is sampled on the rising edge of spi_sclk and
 MISO changes on the falling edge, most significant bit first. spi_cs_n must
 fall at least 50 ns before the first rising edge of spi_sclk and stay high for
 at least 100 ns between frames.
+
+MISO drives at most 10 ns after spi_cs_n falls and is high impedance at most
+10 ns after it rises, into the 5 pF of one host input and its trace. The host
+can therefore share MISO with other devices as long as it leaves 10 ns between
+one device's chip select rising and the next one's falling.
 
 A frame starts with a command byte. Bit 7 is 1 for a read and 0 for a write,
 and bits 6:0 give the register address. A write frame carries 16-bit words
