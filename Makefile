@@ -102,23 +102,47 @@ GDS = build/gds
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(GDS)/merged.gds: $(FLOW)/fill.odb scripts/gds.py
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/gds.py -rd def=$(FLOW)/final.def -rd output=$@ -rd die=$(GDS)/die.txt > $(GDS)/merge.log 2>&1 || { tail -20 $(GDS)/merge.log; exit 1; }
-	@tail -1 $(GDS)/merge.log
+# Arguments: GDS folder, routed DEF. Each step has a stamp of its inputs, so
+# a step runs again only when their content changed. The kit's seal ring
+# script hands its width to the cell's extent along y and its height to x, so
+# the die's sizes are passed crosswise.
+define gds_steps
+$(1)/merged.sum: $(2) scripts/gds.py FORCE
+	$$(stamp)
 
-# The kit's seal ring script hands its width to the cell's extent along y
-# and its height to x, so the die's sizes are passed crosswise.
-$(GDS)/sealed.gds: $(GDS)/merged.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
-	  -rd width=$$(cut -d' ' -f2 $(GDS)/die.txt) -rd height=$$(cut -d' ' -f1 $(GDS)/die.txt) > $(GDS)/sealring.log 2>&1 || { tail -20 $(GDS)/sealring.log; exit 1; }
+$(1)/merged.gds: $(1)/merged.sum
+	klayout -zz -r scripts/gds.py -rd def=$(2) -rd output=$$@ -rd die=$(1)/die.txt > $(1)/merge.log 2>&1 || { tail -20 $(1)/merge.log; exit 1; }
+	@tail -1 $(1)/merge.log
 
-$(GDS)/top_metal_fill.gds: $(GDS)/sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $< > $(GDS)/top_metal_fill.log 2>&1 || { tail -20 $(GDS)/top_metal_fill.log; exit 1; }
+$(1)/sealed.sum: $(1)/merged.gds FORCE
+	$$(stamp)
 
-$(GDS)/$(TOP).gds: $(GDS)/top_metal_fill.gds scripts/fill.py
-	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ > $(GDS)/fill.log 2>&1 || { tail -20 $(GDS)/fill.log; exit 1; }
-	@tail -1 $(GDS)/fill.log
+$(1)/sealed.gds: $(1)/sealed.sum
+	$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/sealring.py -rd input=$(1)/merged.gds -rd output=$$@ \
+	  -rd width=$$$$(cut -d' ' -f2 $(1)/die.txt) -rd height=$$$$(cut -d' ' -f1 $(1)/die.txt) > $(1)/sealring.log 2>&1 || { tail -20 $(1)/sealring.log; exit 1; }
+
+$(1)/top_metal_fill.sum: $(1)/sealed.gds FORCE
+	$$(stamp)
+
+$(1)/top_metal_fill.gds: $(1)/top_metal_fill.sum
+	$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/filler.py -rd output_file=$$@ -rd no_activ -rd no_metal $(1)/sealed.gds > $(1)/top_metal_fill.log 2>&1 || { tail -20 $(1)/top_metal_fill.log; exit 1; }
+
+$(1)/fill.sum: $(1)/top_metal_fill.gds scripts/fill.py FORCE
+	$$(stamp)
+
+$(1)/$(TOP).gds: $(1)/fill.sum
+	klayout -zz -r scripts/fill.py -rd input=$(1)/top_metal_fill.gds -rd output=$$@ > $(1)/fill.log 2>&1 || { tail -20 $(1)/fill.log; exit 1; }
+	@tail -1 $(1)/fill.log
+endef
+
+# The routed DEF is streamed with the kit's cell layouts, and the kit's seal
+# ring script then draws the ring round the die. The kit's fill script adds
+# only the top metals: its Activ and poly step does not finish on a die of
+# this size, and its metal fill leaves the logic under the density limit.
+# Our own tiled fill does Activ, GatPoly and Metal1 to Metal5.
+$(eval $(call gds_steps,$(GDS),$(FLOW)/final.def))
+
+$(FLOW)/final.def: $(FLOW)/fill.odb
 
 gds: $(GDS)/$(TOP).gds
 

@@ -1,5 +1,4 @@
 source flow/settings.tcl
-set_thread_count $thread_count
 foreach lib $slow_libs {
   read_liberty $lib
 }

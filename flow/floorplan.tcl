@@ -1,5 +1,4 @@
 source flow/settings.tcl
-set_thread_count $thread_count
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -27,7 +27,10 @@ foreach master $macro_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Every stage, synthesis and equivalence run on 8 threads, so a run repeats
+# exactly on any machine with at least 8 cores.
 set thread_count 8
+set_thread_count $thread_count
 
 # FLOORPLAN
 
