@@ -40,10 +40,11 @@ foreach inst [$block getInsts] {
 
 # CORE AND DIE
 
-# The core is as wide as a macro strip with its gaps, and as tall as the
-# utilization asks once the cells have grown by the tree, repair and spares.
-# One more gap at the east end keeps rows beside the last macros, so that
-# the rows span the whole core: sign-off takes the core from the rows.
+# The core is as wide as a macro strip with its gaps. One more gap at the
+# east end keeps rows beside the last macros, so that the rows span the whole
+# core: sign-off takes the core from the rows. Its height was fixed at RTL
+# freeze, as tall as the utilization asked once the cells had grown by the
+# tree, repair and spares, and the outline now stands in the limits.
 set strip_width 0.0
 foreach name $north_strip {
   set master [[find_macro $block $name] getMaster]
@@ -51,8 +52,7 @@ foreach name $north_strip {
 }
 set gap_count [llength $north_strip]
 set core_width [expr {ceil(($strip_width + $gap_count * $macro_gap) / $site_width) * $site_width}]
-set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 
 set ring_depth [expr {$io_offset + $pad_depth + $core_to_pads}]
 set die_width [expr {ceil($core_width + 2 * $ring_depth)}]

@@ -36,6 +36,7 @@ set_thread_count $thread_count
 
 set utilization 0.52
 set layout_growth 1.12                 ;# clock tree, repair and spares over the scan netlist
+set core_rows 363                      ;# fixed at RTL freeze: core 1,372.14 um, die 2,213 um tall
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
