@@ -63,10 +63,11 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_miso]
 # asynchronous input. Its bound is far inside the 50 ns that the host leaves
 # before the first spi_sclk edge.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers]
-# The MISO pad drives while spi_cs_n is low. Its enable and release must
-# follow either edge of spi_cs_n within 10 ns. The 50 ns output delay of
-# spi_miso counts into a bound to the port, so the bound is 60 ns.
-set_max_delay 60.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# The MISO pad drives while spi_cs_n is low. The path to its enable is
+# bounded at 5 ns, and the pad's own enable and release into 5 pF take at
+# most 3.8 ns at the slow corner, so MISO follows either edge of spi_cs_n
+# within 10 ns.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2p_en]
 # The shifter leaves reset and the synchronizer samples on later edges, so
 # spi_cs_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports spi_cs_n]
