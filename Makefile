@@ -150,20 +150,31 @@ gds: $(GDS)/$(TOP).gds
 
 # Netlist, abstract, SPEF and constraints come with the typical view, and
 # each corner's timing model from a session of its own.
-VIEWS = build/views
 VIEW_CORNERS = slow typ fast
 
-$(VIEWS)/$(TOP)_%.lib: $(FLOW)/fill.odb flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+# One set of views: its folder, and the database and GDS it is built from.
+define view_set
+$(1)/$(TOP)_%.lib: $(2) flow/views.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	VIEW_CORNER=$$* VIEW_DB=$(2) VIEW_DIR=$(1) $$(PNR_RUN) flow/views.tcl > $(1)/views_$$*.log 2>&1 || { tail -20 $(1)/views_$$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).gds: $(GDS)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/$(TOP).gds: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-views: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEWS)/$(TOP).gds
+views: $(VIEW_CORNERS:%=$(1)/$(TOP)_%.lib) $(1)/$(TOP).gds
+endef
 
-.PHONY: views
+# The signed-off build, and the ECO build from its own database and GDS.
+$(eval $(call view_set,build/views,$(FLOW)/fill.odb,$(GDS)/$(TOP).gds))
+$(eval $(call view_set,build/views_eco,build/eco/flow/eco.odb,build/eco/gds/$(TOP).gds))
+
+# The pad list is read from the signed-off layout, checked against the
+# floorplan's pad order and written to doc/pads.rst, which is committed.
+pads: $(FLOW)/final.def scripts/pad_list.tcl scripts/read_layout.tcl
+	$(PNR_RUN) scripts/pad_list.tcl
+
+.PHONY: views pads
 
 # CHECKS
 

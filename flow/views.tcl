@@ -1,5 +1,4 @@
 source flow/settings.tcl
-set_thread_count $thread_count
 
 # One corner a session, since a timing model written with several corners
 # loaded takes the slow corner's delays for every one.
@@ -10,23 +9,37 @@ set corner_names {
   fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
 }
 lassign [dict get $corner_names $corner] cell_corner pad_corner sram_corner
-read_liberty $platform/lib/sg13g2_stdcell_${corner}_$cell_corner.lib
-read_liberty $platform/lib/sg13g2_io_${corner}_$pad_corner.lib
+set libraries [list $platform/lib/sg13g2_stdcell_${corner}_$cell_corner.lib $platform/lib/sg13g2_io_${corner}_$pad_corner.lib]
 foreach master $macro_masters {
-  read_liberty $sram_dir/lib/${master}_${corner}_$sram_corner.lib
+  lappend libraries $sram_dir/lib/${master}_${corner}_$sram_corner.lib
 }
-read_db $out/fill.odb
+foreach library $libraries {
+  read_liberty $library
+}
+
+# The signed-off database unless another, such as the ECO's, is given.
+set database $out/fill.odb
+if {[info exists ::env(VIEW_DB)]} {
+  set database $::env(VIEW_DB)
+}
+read_db $database
 source $platform/setRC.tcl
 
+# Every mode gets a scene at this corner. A mode without one is not timed,
+# and a timing model written from it has no arc from a clock to an output.
 set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode constraints/$mode.sdc
+  define_scene ${mode}_$corner -mode $mode -liberty $libraries
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
 set_mode func
 
 set views build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
 file mkdir $views
 
 # PARASITICS AND TIMING MODEL
@@ -37,7 +50,7 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules
 if {$corner eq "typ"} {
   write_spef $views/$top.spef
 }
-write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+write_timing_model -scene func_$corner -library_name ${top}_$corner $views/${top}_$corner.lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 
