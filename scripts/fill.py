@@ -130,6 +130,11 @@ for level, number, pitch, width in metals:
     pieces = (free.sized(-half).sized(half) - cuts).sized(-half).sized(half)
     crowded = pieces.space_check(fill_space).polygons()
     pieces -= pieces.interacting(crowded)
+
+    # The opening leaves necks under 1 um where a gap narrows at an angle,
+    # so every piece that still has one is dropped whole.
+    narrow = pieces.width_check(fill_width).polygons()
+    pieces -= pieces.interacting(narrow)
     top.shapes(layout.layer(number, 22)).insert(pieces)
     print(f"fill: Metal{level}: {pieces.count()} pieces, {area(pieces) / 1e6:.3f} mm2 ({time.time() - start:.0f} s)")
 
