@@ -18,6 +18,7 @@ all: place
 
 include scripts/checks.mk
 include tests/gate/gate.mk
+include tests/lanes/lanes.mk
 
 # CONTENT STAMPS
 

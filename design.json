@@ -86,7 +86,8 @@
       "+test=late",
       "+test=bist",
       "+test=flip",
-      "+test=limits"
+      "+test=limits",
+      "+test=carrier"
     ]
   },
   "spec": "doc/plan.rst",

@@ -189,3 +189,61 @@ Second round
      - A wrap-safe late test. A late byte is dropped, STATUS.late_byte is
        set, and the next byte that can meet its time goes on.
      - Bench run ``late``.
+
+After the first full pass
+-------------------------
+
+These cases were found by reading the first whole sign-off run, its records
+and the listed weaknesses. The fixes came after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The model acquires only while the direct ray lies between about 0.3
+       symbol early and 0.15 symbol late, and a flip of the lock detector
+       keeps the taps adapted at the wrong phase. A receiver that starts at
+       an arbitrary phase fails on more than half of its starts.
+     - Serious
+     - Each flip restarts the taps from a stated pattern and holds
+       adaptation for 8 slots. A search counter alternates a centre spike
+       and a quarter-symbol interpolator, so eight flips cover every
+       quarter-symbol start at both index parities.
+     - Model sweep over one symbol in sixteenths (runs/acquisition-sweep.rst).
+       Bench runs ``acquire_even`` (-1/4 symbol) and ``acquire_odd``
+       (-7/16), which fail without the restart. Two starts of 64 in the
+       sweeps lock later than the stated time and stay listed.
+   * - 22
+     - At three MAC lanes the equalizer output reaches the derotator in cycle
+       13 of a 26-cycle slot, after the branch metrics need it.
+     - Serious
+     - At three lanes the branch-metric unit takes its products in another
+       order and needs the sample from cycle 17. Two lanes are unchanged.
+     - ``make lanes``: the chip bench at one and three lanes.
+   * - 23
+     - The SDC left spi_cs_n to the MISO pad enable out of every bound, so
+       the time for which MISO still drives after spi_cs_n rises was not
+       timed.
+     - Minor
+     - A 5 ns bound to the pad's enable pin, and 10 ns at the pin each way
+       in the interface specification.
+     - Sign-off timing (sdc, slack).
+   * - 24
+     - spi_miso was given the 10 pF of the bit outputs, beyond the tables of
+       every tri-state pad of the kit.
+     - Minor
+     - 5 pF, one host input and its trace, in every mode.
+     - Sign-off's electrical check.
+   * - 25
+     - The core height followed the synthesized area, so a few more cells
+       grew the die beyond the outline of RTL freeze.
+     - Minor
+     - The core is fixed at 363 rows, and the die area is a goal of the
+       limits.
+     - Sign-off's goals.

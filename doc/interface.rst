@@ -190,6 +190,26 @@ window. When CTRL.acq_en is 1 and LOCK_WINDOW[15:8] windows in a row are
 unlocked, the detector flips the index phase, and at the next such event the
 sample phase, alternately. PHASE shows the bits.
 
+Each flip with CTRL.adapt_en at 1 also restarts the taps in the first slot
+that starts after it, and overwrites what the host wrote. Flips are counted
+from the datapath reset. After flip k the 24 taps are:
+
+========================  ====================================================
+k mod 8                   taps
+========================  ====================================================
+1, 2, 3, 0                1.0 on tap 8 (window word ``00004000``)
+4, 5, 6, 7                -1/8, 5/8, 5/8, -1/8 on taps 7 to 10 (``0000F800``,
+                          ``00002800``, ``00002800``, ``0000F800``)
+========================  ====================================================
+
+Every other tap is 0, and so are the extra fraction bits. A PHASE write
+leaves the count. The restart slot and the seven slots after it do not
+adapt. With the reset values, one pass over the eight restart patterns and
+phase pairs takes 4,080 symbols, and a stream at any timing offset and either
+index parity is locked within that pass at the bench's Eb/N0 of 20 dB. At
+that Eb/N0 a pass can miss with a small probability (2 of 64 starts in the
+model's sweeps), and the search then goes on.
+
 SPI port
 --------
 
@@ -292,7 +312,11 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
      - NCO_FREQ
      - RO
      - 0x0000
-     - Upper 16 bits of the carrier frequency word.
+     - Carrier offset as the loop's integral, signed, in 2^-24 cycles per
+       T/2 sample and saturated to 16 bits. An offset of f Hz at a symbol
+       rate of R reads round(2^23 f / R), 0.343 Hz per LSB at 2.875 Msym/s.
+       After lock within the pull-in range it lies within 512 of that
+       value. It reads 0 while carrier_en is 0.
    * - 0x0C
      - SYMBOLS
      - RO
@@ -485,3 +509,173 @@ memory. bist_done rises when every memory has been tested, and bist_fail is
 high with it if any read was wrong. Both stay until bist_en falls. The test
 overwrites every memory, so the tables must be loaded again after it. The
 demodulator must be stopped (CTRL.run = 0) while bist_en is high.
+
+March
+~~~~~
+
+All ten memories are tested at once, with one operation on every memory in
+each core cycle. A common address counter runs over 512 addresses. A memory
+of 256 words takes part while the address is below 256 and is idle for the
+rest of each element, so its operations keep the same order. The test is
+March C- run twice, first on a solid background (b = 0) and then on a
+striped one (b = 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations
+   * - M0
+     - ascending
+     - write 0
+   * - M1
+     - ascending
+     - read 0, write 1
+   * - M2
+     - ascending
+     - read 1, write 0
+   * - M3
+     - descending
+     - read 0, write 1
+   * - M4
+     - descending
+     - read 1, write 0
+   * - M5
+     - ascending
+     - read 0
+
+Ascending runs from address 0 to 511 and descending from 511 to 0. For data
+d, bit i of the written or expected word is d when i is even and d XOR b when
+i is odd. Every 16-bit chunk of a word is then 0x0000 or 0xFFFF on the solid
+background, and 0xAAAA or 0x5555 on the striped one. The tap memories are
+written through port B and read through port A.
+
+Each address takes ten operations per background, so the test takes
+2 x 10 x 512 = 10,240 cycles. It leaves data 0 of the striped background in
+every word, which is 0xAAAA in each chunk. While the test runs the memories
+ignore the window, and what a window read returns is not defined.
+
+Signatures
+~~~~~~~~~~
+
+Every read of M1 to M5 on both backgrounds is compared with its expected
+word in all bits, and a mismatch sets the memory's fail flag. The read is
+also folded to 16 bits and compacted into the memory's signature register S,
+in the order of the operations. Writes are not compacted. A memory of 512
+words compacts 5,120 reads and one of 256 words 2,560.
+
+The fold F is the XOR of the word's 16-bit chunks C0 (bits 15:0) to C3 (bits
+63:48), as far as the word has them. Chunk Ck for k > 0 is rotated left by
+2k - 1 bits within its 16 bits::
+
+   F = C0 ^ rotl(C1, 1) ^ rotl(C2, 3) ^ rotl(C3, 5)
+
+S is a 16-bit register in Galois form on the primitive polynomial
+x^16 + x^14 + x^13 + x^11 + 1 ("Implementacija generatorja psevdo-naključnih
+števil", section 2.1.1, table 1), with seed 0. Each compacted read shifts it
+left by one bit and adds F::
+
+   S = ((S << 1) & 0xFFFF) ^ (S[15] ? 0x6801 : 0) ^ F
+
+The host reads S of memory k as BIST_SIGk at address 0x14 + k, in the
+window's order. It is one 16-bit word with S[15] first on MISO, as for every
+register. The signature registers are cleared by rst_n and at the start of
+every test. They change while a test runs, and hold their value from the
+rise of bist_done until the next test starts, also after bist_en has fallen.
+The reference model (model/bist.py) gives these fault-free values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Memory
+     - Word bits
+     - Words
+     - Signature
+   * - BIST_SIG0
+     - 0x14
+     - ram_tap0
+     - 32
+     - 256
+     - 0x4273
+   * - BIST_SIG1
+     - 0x15
+     - ram_tap1
+     - 32
+     - 256
+     - 0x4273
+   * - BIST_SIG2
+     - 0x16
+     - ram_dly0
+     - 48
+     - 256
+     - 0xC452
+   * - BIST_SIG3
+     - 0x17
+     - ram_dly1
+     - 48
+     - 256
+     - 0xC452
+   * - BIST_SIG4
+     - 0x18
+     - ram_surv0
+     - 64
+     - 512
+     - 0xADE2
+   * - BIST_SIG5
+     - 0x19
+     - ram_surv1
+     - 64
+     - 512
+     - 0xADE2
+   * - BIST_SIG6
+     - 0x1A
+     - ram_ref0
+     - 32
+     - 512
+     - 0xADE2
+   * - BIST_SIG7
+     - 0x1B
+     - ram_ref1
+     - 32
+     - 512
+     - 0xADE2
+   * - BIST_SIG8
+     - 0x1C
+     - ram_cos
+     - 16
+     - 256
+     - 0xC452
+   * - BIST_SIG9
+     - 0x1D
+     - ram_sin
+     - 16
+     - 256
+     - 0xC452
+
+Note that on the solid background a 32- or 64-bit word folds to 0 for both
+data values, and a read that is wrong in every bit of such a word folds to
+the good value. The fail flags compare whole words, so bist_fail is the
+verdict of the test. The signatures show which memory failed and let a tester
+check the test itself.
+
+Status timing
+~~~~~~~~~~~~~
+
+bist_en passes a two-flop synchronizer on core_clk. We count the first
+rising edge of core_clk that samples bist_en high as edge 1.
+
+* At edge 3 the test starts at M0, and at edge 4 the signature registers and
+  fail flags are cleared.
+* At edge 10,248 bist_done rises, and bist_fail rises with it when any fail
+  flag is set. bist_fail is never high while bist_done is low.
+* At the third edge after bist_en is first sampled low, bist_done and
+  bist_fail fall, and a test that has not finished stops. The next rise of
+  bist_en starts a new test at M0.
+
+A change of bist_en close to an edge can take one cycle more through the
+synchronizer. STATUS bits 8 and 9 show bist_done and bist_fail. rst_n clears
+both, the fail flags and the signature registers at once, and stops a test.
+If bist_en is still high when rst_n is released, a new test starts.

@@ -147,6 +147,90 @@ over every symbol history (``fit_pulses`` in ``model/cpm.py``) leaves a
 residual 16.6 dB below the signal, which the trellis and the equalizer see
 as added noise.
 
+One and three lanes
+~~~~~~~~~~~~~~~~~~~
+
+The chart of symbols above holds at every lane count, and with it the loop
+of 8 symbol periods and the model, so the test cases serve all three. Only
+the cycles inside a slot change. With one lane the update and the filter
+take turns on the lane. With three, lane 0 does the update alone while lanes
+1 and 2 compute y0 and y1 side by side. The filter then trails the update by
+four cycles and takes each new tap as the update writes it back, so it
+never reads the tap macros.
+
+One lane, a slot of 74 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Cycles
+   * - eq_lms
+     - Update reads of the delay line 0 to 24 and of the taps 2 to 25, tap
+       writes 9 to 32. The filter writes the delay line in 23, reads it 24
+       to 69, and reads each tap twice in 26 to 73, once for y0 and once for
+       y1. y(m) is handed over in cycle 80 counted from the start of slot m,
+       which is cycle 6 of the next slot.
+   * - other units
+     - As with two lanes.
+
+Three lanes, a slot of 26 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Cycles
+   * - eq_lms
+     - Update reads of the delay line 0 to 24 and of the taps 2 to 25, tap
+       writes 9 to 32. The filter writes the delay line in 3 and reads it 4
+       to 27. y(m) is handed over in cycle 36 counted from the start of slot
+       m, which is cycle 10 of the next slot.
+   * - derotator
+     - Phasors read in cycles 0 and 1, z in cycle 13.
+   * - bm_unit
+     - Pulse reads 6 to 21 and products 9 to 24 in the order of k, the four
+       values of a at k = 0, then at k = 1 and so on. The samples of the
+       newer symbol are used from cycle 17. The rows of metrics start in
+       cycle 35, which is cycle 9 of the next slot.
+   * - acs_array, tentative
+     - Decision word in cycle 47 and tentative decision in cycle 49 counted
+       from the start of the branch metric slot, which is cycle 23 of the
+       next slot, 3 cycles before the remodulator takes it.
+   * - remod
+     - As with two lanes. y(m+6) arrives in cycle 10, the cycle before the
+       error first uses y(m).
+
+In the product order of one and two lanes, the four products of one value
+of a follow each other, so at three lanes the newer samples would be needed
+from cycle 11, two cycles before z arrives. The order of k needs the partial sums of
+all four values of a at once, so at three lanes they pass through a line of
+four registers instead of one. Tap port A then carries the update alone,
+and port B writes tap c - 9 in cycle c as before, so the ports never meet on
+one word, also where the writes of taps 17 to 23 run into the first reads of
+the next slot. The last filter read of ram_dly0 falls in cycle 1 of the next
+slot, before the next write in cycle 3.
+
+``make lanes`` runs the chip bench on the RTL at one and three lanes, and
+``tests/lanes/lanes.mk`` lists the runs, with the reason for each run left
+out. A rated run speeds up or slows down core_clk so that the rated stream
+takes the stated cycles a symbol, with LATENCY at 64 symbol periods of those
+cycles. Every bit and the final taps equal the model's, no byte is late, and
+the remodulator's check of the loop holds in every run.
+
+=========  =============  ==========  ======  ===============  ======================
+MAC_LANES  Slot (cycles)  Rated run   Cells   latency_symbols  latency_spread_cycles
+=========  =============  ==========  ======  ===============  ======================
+1          74             76 cycles   59,091  64.15            1
+2          38             40 cycles   65,160  64.26            1
+3          26             28 cycles   68,453  64.22            1
+=========  =============  ==========  ======  ===============  ======================
+
+The cell counts come from synthesis of the full chip. The two-lane netlist
+is the same with and without the three-lane product order.
+
 Latency
 -------
 
@@ -239,6 +323,45 @@ whose parity toggles after each 5/16 symbol. Within one set two candidates
 differ by at most 2^18 units, also across an index flip of the lock
 detector, so a 20-bit modular difference always has the right sign.
 
+Carrier loop
+------------
+
+``remod`` forms the phase error perr = Im(y conj(d)) over the two samples of
+a symbol, in Q2.14, so that y and d at their level of 0.5 give
+perr = 4096 sin(e) for a phase error e. ``carrier_loop`` adds
+64 perr / 2^LOOP_KP to its integral to give the NCO frequency word, and the
+integral grows by 64 perr / 2^LOOP_KI a symbol. One LSB of the word turns
+the NCO by 2^-23 cycles a symbol. In radians a symbol per radian of error
+the gains are then
+
+* Kp = 2 pi 2^-(5 + LOOP_KP), 0.0245 at the reset value 3
+* Ki = 2 pi 2^-(5 + LOOP_KI), 1.92e-4 at the reset value 10
+
+which gives a damping of 0.89 and a natural frequency of 0.0138 rad a
+symbol. The error reaches the NCO about 8 symbols after the samples that
+caused it.
+
+The detector is decision directed. A rotation by pi/8 maps one parity set
+of phase states onto itself, so the error is only known modulo pi/8 and
+stays linear within pi/16. A frequency step of w radians a symbol raises a
+peak phase error of 31.7 w in this loop, delay included. It stays inside
+pi/16 for w up to 6.2e-3, so we state the pull-in range at the reset gains as
+
+* 1.0e-3 cycles a symbol either way, 2.9 kHz at 2.875 Msym/s and 1.4 kHz
+  at 1.4375 Msym/s
+
+Once pulled in, the integral carries the offset with no static phase error.
+The integral and the word hold 0.5 cycles per T/2 sample, so the word widths
+put no bound on tracking. A frequency ramp leaves a phase error of ramp/Ki,
+which stays within pi/16 up to 3.8e-5 rad a symbol squared, about 49 MHz/s at
+the rated rate. NCO_FREQ reads the integral and saturates at 3.9e-3 cycles a
+symbol.
+
+Larger offsets can still be pulled in through phase slips, but not
+reliably. The model sweep in runs/carrier-range.rst locks every stream
+cleanly up to 1.5e-3 cycles a symbol, some from 2e-3 to 4e-3 and none at
+5e-3. The carrier_edge case checks the edge and carrier_beyond checks 5e-3.
+
 Lock and acquisition
 --------------------
 
@@ -258,11 +381,51 @@ LOCK_WINDOW[15:8]      2       unlocked windows before a flip
 =====================  ======  ========================================
 
 The reset values are the settings that ``model/generate.py`` writes for
-the bench at Eb/N0 = 20 dB through the two-ray channel. With CTRL.acq_en
-set, the detector flips the index phase and the sample phase in turn after
-each run of unlocked windows. The four combinations are all tried within
-four runs, 2,040 symbols (0.71 ms at the rated rate) at the reset values, plus the time the equalizer
-needs to converge in each.
+the bench at Eb/N0 = 20 dB through the two-ray channel.
+
+A receiver starts at any sampling phase, and decision-directed adaptation
+only pulls in a timing error of about 3/16 symbol either side of its start
+taps. We therefore search over start positions a quarter symbol apart
+together with the two phases. With CTRL.acq_en set, the detector flips the
+index phase and the sample phase in turn after each run of unlocked windows.
+A sample flip drops one pair, so it moves the start by half a symbol, and
+two of them move the symbol numbers by one, which turns the index parity
+too. Each flip is one step of the search, and with CTRL.adapt_en set it
+restarts the taps from a fixed state in the first slot that starts after
+it:
+
+- steps 0 to 3: 1.0 on tap 8, the spike that the host writes at start-up,
+- steps 4 to 7: -1/8, 5/8, 5/8 and -1/8 on taps 7 to 10, an interpolator
+  half a sample (a quarter symbol) later than the spike,
+- every other tap and every imaginary part 0, and the extra fraction bits
+  cleared.
+
+Steps 0 to 3 meet the four pairs of index parity and half-symbol position
+once each, and so do steps 4 to 7, so eight steps try every quarter-symbol
+position at both parities. The step count is three bits in ``sequencer``,
+cleared by the datapath reset, and step 8 is step 0 again. The restart slot
+and the seven after it do not adapt, because the errors that reach their
+updates belong to symbols filtered before the restart (the adaptation loop
+is 8 slots).
+
+A flip that ends a window at the ACS of symbol m takes effect in slot m+3,
+the ACS slot of the chart. Symbol m+4 is then the first with the new phase,
+and slot m+4 restarts the taps. The decision word comes in cycle 47 of the
+branch metric slot m+2, so it falls in slot m+3 only while slots are shorter
+than about 48 cycles. Like the remodulator's tentative decision, the flip
+carries the low bits of m, and ``sequencer`` holds one that comes early until
+slot m+3 starts. The timing is therefore the same at every symbol rate.
+
+Each step lasts LOCK_WINDOW[15:8] windows, so one pass of the search takes
+8 x 2 x 255 = 4,080 symbols (1.42 ms at the rated rate) at the reset values.
+The acquisition time is one pass: a stream at any timing offset and either
+index parity locks within 4,080 symbols of its first symbol. Noise can make
+the step that fits miss both its windows, and the search then goes round
+again. The model's sweeps over one symbol of timing offset in steps of 1/16
+through the bench's channel, at two noise seeds, locked 62 of 64 starts
+within one pass, the slowest after 3,828 symbols. One start locked in the
+first window of the second pass (4,083 symbols) and one not within 4,600
+(runs/acquisition-sweep.rst).
 
 Memories
 --------

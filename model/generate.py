@@ -7,6 +7,7 @@ import sys
 
 import numpy as np
 
+import bist
 import channel
 import cpm
 import receiver
@@ -25,8 +26,8 @@ LOWER = dataclasses.replace(RATED, echo_delay=0.625, carrier_offset=2.09e-4)
 CASES = {
     "workload": dict(first=4000, symbols=3000, cycles=40, channel=RATED, phase=1.0, seed=1),
     "slow_bursty": dict(first=4000, symbols=2000, cycles=80, channel=LOWER, phase=3.0, seed=2),
-    "acquire_even": dict(first=6000, symbols=1800, cycles=40, channel=RATED, phase=5.0, seed=3),
-    "acquire_odd": dict(first=6001, symbols=1800, cycles=40, channel=RATED, phase=0.5, seed=4),
+    "acquire_even": dict(first=6000, symbols=4200, cycles=40, channel=RATED, phase=5.0, seed=3, timing=-0.25),
+    "acquire_odd": dict(first=6001, symbols=2800, cycles=40, channel=RATED, phase=0.5, seed=4, timing=-0.4375),
 }
 
 # WINDOW WRITES
@@ -52,6 +53,22 @@ LIMIT_CASES = {
                        carrier=False, acquire=False),
     "rounding": dict(symbols=200, cycles=40, constant=(0, 2), window=[(SEL_COS, 0, 15330)],
                      adapt=False, carrier=False, acquire=False),
+}
+
+# CARRIER CASES
+# carrier_edge is as far off as the loop pulls in at the reset gains, on the
+# negative side, and carrier_beyond five times as far on the positive side.
+# carrier_beyond runs with acq_en off, so that its outcome rests on the loop
+# alone. The offset is given in Hz at the case's symbol rate on a 115 MHz
+# core clock.
+CORE_HZ = 115e6
+PULL_IN = 1.0e-3               # cycles per symbol
+NCO_TOLERANCE = 512            # NCO_FREQ LSBs
+
+CARRIER_CASES = {
+    "carrier_edge": dict(first=5000, symbols=1800, cycles=40, offset_hz=-2875, phase=2.0, seed=6),
+    "carrier_beyond": dict(first=5000, symbols=1200, cycles=40, offset_hz=14375, phase=4.0, seed=7,
+                           acquire=False),
 }
 
 CTRL_RUN = 0x01
@@ -101,6 +118,8 @@ def transmitted(case):
     aidx = rng.integers(0, 4, total)
     index = cpm.symbol_index(np.arange(total), 0)
     link = dataclasses.replace(case["channel"], carrier_phase=case["phase"])
+    if "timing" in case:
+        link = dataclasses.replace(link, timing_offset=case["timing"])
     samples = channel.received(aidx, index, case["first"], case["symbols"], link, case["seed"] + 100)
     sample_re, sample_im, clipped = channel.quantize(samples)
     sent = aidx[case["first"]:case["first"] + case["symbols"]]
@@ -176,10 +195,10 @@ def run_case(name, case, tables):
         failures.append(f"only {len(checked)} bytes after lock")
     if errors:
         failures.append(f"{len(errors)} wrong bytes after lock, first at symbol {errors[0]}")
-    if name != "acquire_odd" and trace.flips:
+    if not name.startswith("acquire") and trace.flips:
         failures.append("phase flipped")
-    if name == "acquire_odd" and not trace.flips:
-        failures.append("index phase never flipped")
+    if name.startswith("acquire") and not trace.flips:
+        failures.append("locked without a flip")
     return result, summary, failures
 
 
@@ -230,9 +249,33 @@ def run_limit_case(name, case, tables):
     return result, summary, failures
 
 
+def run_carrier_case(name, case, tables):
+    """A stream at a carrier offset; regs.hex gets the offset in Hz as line 13."""
+    offset = case["offset_hz"] * case["cycles"] / CORE_HZ
+    case = dict(case, channel=dataclasses.replace(RATED, carrier_offset=offset))
+    result, summary, failures = run_case(name, case, tables)
+    result["regs"].append(case["offset_hz"])
+
+    word = result["final"][0]
+    read = word - 0x10000 if word & 0x8000 else word
+    wanted = round(offset * 2 ** 23)
+    summary.update(nco_freq=read, expected=wanted)
+    inside = abs(offset) <= PULL_IN
+    if inside and abs(read - wanted) > NCO_TOLERANCE:
+        failures.append(f"NCO_FREQ {read} is more than {NCO_TOLERANCE} from {wanted}")
+    if not inside:
+        locked = "never locked" not in failures
+        failures = []
+        if locked:
+            failures.append(f"locked at symbol {summary['lock']}, beyond the pull-in range")
+        if abs(read - wanted) <= NCO_TOLERANCE:
+            failures.append(f"NCO_FREQ {read} within {NCO_TOLERANCE} of {wanted}")
+    return result, summary, failures
+
+
 def final_words(model):
     """NCO_FREQ and the 24 tap words at the end of the stream, as the host reads them."""
-    words = [(model.freq >> 8) & 0xFFFF]
+    words = [model.nco_freq() & 0xFFFF]
     for k in range(receiver.TAPS):
         real = (int(model.tap_re[k]) >> receiver.TAP_EXTRA) & 0xFFFF
         imag = (int(model.tap_im[k]) >> receiver.TAP_EXTRA) & 0xFFFF
@@ -260,12 +303,15 @@ def main():
 
     tables = receiver.Tables()
     write_tables(args.output / "tables", tables)
+    bist.write_signatures(args.output / "bist")
     failed = False
-    for name, case in list(CASES.items()) + list(LIMIT_CASES.items()):
+    for name, case in list(CASES.items()) + list(LIMIT_CASES.items()) + list(CARRIER_CASES.items()):
         if name in CASES:
             if args.echo is not None:
                 case = dict(case, channel=dataclasses.replace(case["channel"], echo_gain=args.echo))
             result, summary, failures = run_case(name, case, tables)
+        elif name in CARRIER_CASES:
+            result, summary, failures = run_carrier_case(name, case, tables)
         else:
             result, summary, failures = run_limit_case(name, case, tables)
         write_case(args.output / name, result)

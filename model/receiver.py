@@ -6,6 +6,8 @@ import cpm
 
 TAPS = 24
 CENTRE_TAP = 8                 # four symbols, so symbol numbers keep their parity
+SEARCH_STEPS = 8               # start patterns, index and sample phases of the search
+RESTART_HOLD = 8               # slots without adaptation from a restart, the adaptation loop
 TAP_BITS = 24                  # Q2.22: 16 bits in RAM plus 8 in flops
 TAP_EXTRA = 8
 WORD_BITS = 16
@@ -125,6 +127,11 @@ class Receiver:
         self.flip_pending = False
         self.locked = False
 
+        # tap restart
+        self.search = 0
+        self.restart = False
+        self.hold = 0
+
     # EQUALIZER
 
     def window(self, newest):
@@ -147,6 +154,17 @@ class Receiver:
             outputs.append((int(saturated(rounded(acc_re, 11), WORD_BITS)),
                             int(saturated(rounded(acc_im, 11), WORD_BITS))))
         self.y[symbol] = outputs
+
+    def restart_taps(self):
+        """Centre spike in the first half of the search, a half-sample interpolator in the second."""
+        self.tap_re[:] = 0
+        self.tap_im[:] = 0
+        if self.search < SEARCH_STEPS // 2:
+            self.tap_re[CENTRE_TAP] = 1 << (TAP_BITS - 2)
+        else:
+            for tap, eighths in zip(range(CENTRE_TAP - 1, CENTRE_TAP + 3), (-1, 5, 5, -1)):
+                self.tap_re[tap] = eighths << (TAP_BITS - 5)
+        self.hold = RESTART_HOLD
 
     def update(self, symbol, errors):
         """w += mu * e * conj(x), one error a symbol, products in 2^-25, taps in 2^-22."""
@@ -306,6 +324,14 @@ class Receiver:
         total = proportional + (self.integrator >> INTEGRAL_FRACTION)
         self.freq = int(saturated(total, NCO_BITS))
 
+    def nco_freq(self):
+        """NCO_FREQ: the integral in freq LSBs, saturated to 16 bits.
+
+        The proportional part of freq follows the phase noise and is left out,
+        so that the register reads the carrier offset.
+        """
+        return int(saturated(self.integrator >> INTEGRAL_FRACTION, WORD_BITS))
+
     # TRACEBACK
 
     def traceback(self, symbol):
@@ -364,15 +390,21 @@ class Receiver:
                     position += 1
                 self.trace.flips.append((symbol, self.flip_count % 2))
                 self.flip_count += 1
+                self.search = (self.search + 1) % SEARCH_STEPS
+                self.restart = True
             symbol += 1
         return self.trace
 
     def slot(self, symbol):
         # slot E
         self.index[symbol] = int(cpm.symbol_index(symbol, self.reg.index_phase))
-        if self.error is not None and self.reg.adapt:
+        if self.restart and self.reg.adapt:
+            self.restart_taps()
+        self.restart = False
+        if self.error is not None and self.reg.adapt and self.hold == 0:
             self.update(*self.error)
         self.error = None
+        self.hold = max(self.hold - 1, 0)
         self.filter(symbol)
 
         # slot B

@@ -1,5 +1,7 @@
 // Pulse correlation of the 2T window and its rotation by the phase states.
-module bm_unit (
+module bm_unit #(
+  parameter int MAC_LANES = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_enable,
@@ -43,6 +45,11 @@ module bm_unit (
   // Row 0 is streamed FIRST_ROW cycles after the correlation ends, so that the
   // symbol value with the largest fine start angle has its seven steps.
   localparam logic [3:0] FIRST_ROW = 4'd8;
+
+  // With three lanes z of the newer symbol arrives in cycle 13. The products
+  // then run through the four values of a at each k, so that the samples of
+  // the newer symbol are needed from cycle 17 instead of 11.
+  localparam logic [6:0] LATE_CYCLE = (MAC_LANES == 3) ? 7'd17 : 7'd11;
 
   // Z WINDOW
   // Round half up to Q2.10. Only the largest positive values can overflow.
@@ -117,19 +124,23 @@ module bm_unit (
   end
 
   // PULSE TABLE READS
-  // Word 4*aidx + k in slot cycle 6 + 4*aidx + k, data three cycles later.
+  // Product t is read in slot cycle 6 + t, data three cycles later. It is
+  // t = 4*aidx + k, or t = 4*k + aidx with three lanes.
   logic       read_window;
   logic [3:0] read_word;
+  logic [3:0] read_address;
 
   assign read_window = run && slot_cycle >= 7'd6 && slot_cycle <= 7'd21;
   assign read_word   = slot_cycle[3:0] - 4'd6;
   assign ref0_req    = read_window & ~corr_index;
   assign ref1_req    = read_window & corr_index;
-  assign ref_addr    = {5'd0, read_word};
+  assign ref_addr    = {5'd0, read_address};
 
   // PRODUCTS
   logic               data_window;
   logic [3:0]         data_word;
+  logic [1:0]         data_aidx;
+  logic [1:0]         data_k;
   logic [31:0]        pulse;
   logic signed [11:0] pulse_re;
   logic signed [11:0] pulse_im;
@@ -143,10 +154,20 @@ module bm_unit (
   assign pulse_re    = pulse[15:4];
   assign pulse_im    = pulse[31:20];
 
+  if (MAC_LANES == 3) begin : g_k_order
+    assign read_address = {read_word[1:0], read_word[3:2]};
+    assign data_aidx    = data_word[1:0];
+    assign data_k       = data_word[3:2];
+  end else begin : g_aidx_order
+    assign read_address = read_word;
+    assign data_aidx    = data_word[3:2];
+    assign data_k       = data_word[1:0];
+  end
+
   // Samples 2 and 3 of the window are those of the next symbol.
-  assign bank      = corr_symbol[0] ^ data_word[1];
-  assign window_re = sample_re[bank][data_word[0]];
-  assign window_im = sample_im[bank][data_word[0]];
+  assign bank      = corr_symbol[0] ^ data_k[1];
+  assign window_re = sample_re[bank][data_k[0]];
+  assign window_im = sample_im[bank][data_k[0]];
 
   // Each 12x12 product is split at bit 6 of z over two stages.
   logic signed [5:0]  window_re_high;
@@ -173,8 +194,8 @@ module bm_unit (
     real_low  <= 20'(window_re_low * pulse_re) + 20'(window_im_low * pulse_im);
     imag_high <= 19'(window_im_high * pulse_re) - 19'(window_re_high * pulse_im);
     imag_low  <= 20'(window_im_low * pulse_re) - 20'(window_re_low * pulse_im);
-    product_aidx <= data_word[3:2];
-    product_k    <= data_word[1:0];
+    product_aidx <= data_aidx;
+    product_k    <= data_k;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,6 +209,8 @@ module bm_unit (
   // ACCUMULATION
   logic signed [SUM_WIDTH-1:0]  sum_re;
   logic signed [SUM_WIDTH-1:0]  sum_im;
+  logic signed [SUM_WIDTH-1:0]  prior_re;    // partial sum of the product's aidx
+  logic signed [SUM_WIDTH-1:0]  prior_im;
   logic signed [SUM_WIDTH-1:0]  total_re;
   logic signed [SUM_WIDTH-1:0]  total_im;
   logic signed [CORR_WIDTH-1:0] rounded_re;
@@ -196,9 +219,9 @@ module bm_unit (
   logic signed [CORR_WIDTH-1:0] corr_im [4];
   logic                         corr_done;
 
-  assign total_re   = (product_k == 2'd0 ? '0 : sum_re)
+  assign total_re   = (product_k == 2'd0 ? '0 : prior_re)
                     + (SUM_WIDTH'(real_high) <<< 6) + SUM_WIDTH'(real_low);
-  assign total_im   = (product_k == 2'd0 ? '0 : sum_im)
+  assign total_im   = (product_k == 2'd0 ? '0 : prior_im)
                     + (SUM_WIDTH'(imag_high) <<< 6) + SUM_WIDTH'(imag_low);
   assign rounded_re = CORR_WIDTH'((total_re + (SUM_WIDTH'(1) <<< (CORR_SHIFT - 1))) >>> CORR_SHIFT);
   assign rounded_im = CORR_WIDTH'((total_im + (SUM_WIDTH'(1) <<< (CORR_SHIFT - 1))) >>> CORR_SHIFT);
@@ -217,9 +240,31 @@ module bm_unit (
     sum_im <= total_im;
   end
 
+  // The products of one aidx are four cycles apart in the k order.
+  if (MAC_LANES == 3) begin : g_sum_line
+    logic signed [SUM_WIDTH-1:0] older_re [3];
+    logic signed [SUM_WIDTH-1:0] older_im [3];
+
+    always_ff @(posedge sum_clk) begin
+      older_re[0] <= sum_re;
+      older_im[0] <= sum_im;
+      for (int stage = 1; stage < 3; stage++) begin
+        older_re[stage] <= older_re[stage - 1];
+        older_im[stage] <= older_im[stage - 1];
+      end
+    end
+
+    assign prior_re = older_re[2];
+    assign prior_im = older_im[2];
+  end else begin : g_sum_direct
+    assign prior_re = sum_re;
+    assign prior_im = sum_im;
+  end
+
   // In a 26-cycle slot the previous symbol's rotation reads corr of aidx for
   // the last time in cycle 8 + 2*aidx (h = 5/16) or 11 (h = 4/16), before
-  // this symbol writes it in cycle 13 + 4*aidx. Longer slots only add margin.
+  // this symbol writes it in cycle 13 + 4*aidx, or 22 + aidx in the k order.
+  // Longer slots only add margin.
   for (genvar aidx = 0; aidx < 4; aidx++) begin : g_corr
     logic corr_clk;
 
@@ -350,6 +395,6 @@ module bm_unit (
 
   // The late samples must be in the window before their first product.
   assert property (@(posedge clk) disable iff (!rst_n)
-    run && z_valid |-> slot_cycle <= 7'd10);
+    run && z_valid |-> slot_cycle < LATE_CYCLE);
 
 endmodule

@@ -10,7 +10,8 @@ module carrier_loop (
   input  logic        perr_valid,
   input  logic [15:0] perr,     // Q2.14
 
-  output logic [23:0] freq      // 2^-24 cycles per T/2 sample
+  output logic [23:0] freq,     // 2^-24 cycles per T/2 sample
+  output logic [15:0] nco_freq  // integral alone, same unit, saturated
 );
 
   // GAINS
@@ -64,6 +65,12 @@ module carrier_loop (
       end
     end
   end
+
+  // READ-OUT
+  // NCO_FREQ shows the integral without the proportional part, which follows
+  // the phase noise and would bury the carrier offset.
+  assign nco_freq = (integral[39:31] == {9{integral[39]}}) ? integral[31:16]
+                                                            : {integral[39], {15{~integral[39]}}};
 
   // OUTPUT
   assign freq_sum = 25'(prop_step) + 25'(signed'(integral[39:FRACTION]));

@@ -100,6 +100,9 @@ module demod_core #(
   logic [6:0]   slot_cycle;
   logic [15:0]  slot_symbol;
   logic         slot_index;
+  logic         slot_restart;
+  logic         slot_split;
+  logic         slot_hold;
   logic [23:0]  sym_x0;
   logic [23:0]  sym_x1;
   logic [15:0]  sym_stamp;
@@ -120,6 +123,7 @@ module demod_core #(
 
   // DEROTATOR AND CARRIER
   logic [23:0]  freq;
+  logic [15:0]  nco_freq;
   logic         z_valid;
   logic [15:0]  z_symbol;
   logic [31:0]  z0;
@@ -386,7 +390,7 @@ module demod_core #(
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .bist_signature (bist_signature),
-    .nco_freq       (freq[23:8]),
+    .nco_freq       (nco_freq),
     .symbols        (symbol_count),
     .win_sel        (win_sel),
     .win_req        (win_req),
@@ -475,12 +479,16 @@ module demod_core #(
     .phase_wdata    (phase_wdata),
     .flip_index     (flip_index),
     .flip_sample    (flip_sample),
+    .flip_symbol    (dec_symbol[2:0]),
     .index_phase_q  (index_phase_q),
     .sample_phase_q (sample_phase_q),
     .slot_start     (slot_start),
     .slot_cycle     (slot_cycle),
     .slot_symbol    (slot_symbol),
     .slot_index     (slot_index),
+    .slot_restart   (slot_restart),
+    .slot_split     (slot_split),
+    .slot_hold      (slot_hold),
     .sym_x0         (sym_x0),
     .sym_x1         (sym_x1),
     .sym_stamp      (sym_stamp)
@@ -494,6 +502,9 @@ module demod_core #(
     .slot_start   (slot_start),
     .slot_cycle   (slot_cycle),
     .slot_symbol  (slot_symbol),
+    .slot_restart (slot_restart),
+    .slot_split   (slot_split),
+    .slot_hold    (slot_hold),
     .sym_x0       (sym_x0),
     .sym_x1       (sym_x1),
     .adapt_en     (adapt_en),
@@ -555,7 +566,9 @@ module demod_core #(
     .phi1        (phi1)
   );
 
-  bm_unit u_bm_unit (
+  bm_unit #(
+    .MAC_LANES (MAC_LANES)
+  ) u_bm_unit (
     .clk         (core_clk),
     .rst_n       (dp_rst_n),
     .scan_enable (scan_enable),
@@ -684,7 +697,8 @@ module demod_core #(
     .kp         (loop_kp),
     .ki         (loop_ki),
     .carrier_en (carrier_en),
-    .freq       (freq)
+    .freq       (freq),
+    .nco_freq   (nco_freq)
   );
 
   out_stage u_out_stage (

@@ -9,6 +9,9 @@ module eq_lms #(
   input  logic        slot_start,
   input  logic [6:0]  slot_cycle,
   input  logic [15:0] slot_symbol,
+  input  logic        slot_restart,
+  input  logic        slot_split,
+  input  logic        slot_hold,
   input  logic [23:0] sym_x0,
   input  logic [23:0] sym_x1,
 
@@ -114,6 +117,10 @@ module eq_lms #(
   logic [15:0] symbol_output;
   logic [31:0] error_issue;
   logic [3:0]  mu_issue;
+  logic        restart_slot;
+  logic        split_slot;
+  logic        restart_issue;
+  logic        split_issue;
 
   assign history_next       = (history == 8'hff) ? history : history + 8'd1;
   assign error_age          = slot_symbol[7:0] - error_symbol_now;
@@ -133,6 +140,8 @@ module eq_lms #(
       words_slot    <= '0;
       error_slot    <= '0;
       adapt_slot    <= 1'b0;
+      restart_slot  <= 1'b0;
+      split_slot    <= 1'b0;
       mu_slot       <= '0;
       symbol_output <= '0;
       update_active <= 1'b0;
@@ -142,7 +151,9 @@ module eq_lms #(
         symbol_slot   <= slot_symbol;
         words_slot    <= {sym_x1, sym_x0};
         error_slot    <= error_now;
-        adapt_slot    <= adapt_en & error_ready;
+        adapt_slot    <= adapt_en & error_ready & !slot_hold;
+        restart_slot  <= adapt_en & slot_restart;
+        split_slot    <= slot_split;
         mu_slot       <= mu_exp;
         update_active <= 1'b1;
       end else if (step == 7'(UPDATE_STEPS - 1)) begin
@@ -157,16 +168,22 @@ module eq_lms #(
   if (MAC_LANES == 3) begin : error_copy
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        error_issue <= '0;
-        mu_issue    <= '0;
+        error_issue   <= '0;
+        mu_issue      <= '0;
+        restart_issue <= 1'b0;
+        split_issue   <= 1'b0;
       end else if (update_active && step == 7'(ERROR_STEP)) begin
-        error_issue <= error_slot;
-        mu_issue    <= mu_slot;
+        error_issue   <= error_slot;
+        mu_issue      <= mu_slot;
+        restart_issue <= restart_slot;
+        split_issue   <= split_slot;
       end
     end
   end else begin : error_direct
     assign error_issue = error_slot;
     assign mu_issue    = mu_slot;
+    assign restart_issue = restart_slot;
+    assign split_issue   = split_slot;
   end
 
   // UPDATE CHAIN REQUESTS
@@ -522,6 +539,8 @@ module eq_lms #(
       .rst_n         (rst_n),
       .issue         (update_issue),
       .adapt         (update_issue_adapt),
+      .restart       (restart_issue),
+      .split         (split_issue),
       .tap           (tap),
       .stored        (stored),
       .product       (lane_product[unit]),

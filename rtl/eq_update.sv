@@ -4,6 +4,8 @@ module eq_update (
   input  logic        rst_n,
   input  logic        issue,           // update product issued on the lane
   input  logic        adapt,           // the tap changes and is written back
+  input  logic        restart,         // the tap is written with its start value
+  input  logic        split,           // start from the interpolator, else the spike
   input  logic [4:0]  tap,
   input  logic [31:0] stored,          // stored tap {Q, I}, read for the issue cycle
   input  logic [57:0] product,         // lane product, two cycles after issue
@@ -20,12 +22,16 @@ module eq_update (
   // CONTROL PIPELINE
   logic [2:0] valid_pipe;
   logic [2:0] adapt_pipe;
+  logic [2:0] restart_pipe;
+  logic [2:0] split_pipe;
   logic [4:0] tap_pipe [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe   <= '0;
       adapt_pipe   <= '0;
+      restart_pipe <= '0;
+      split_pipe   <= '0;
       tap_pipe[0]  <= '0;
       tap_pipe[1]  <= '0;
       tap_pipe[2]  <= '0;
@@ -34,15 +40,17 @@ module eq_update (
     end else begin
       valid_pipe   <= {valid_pipe[1:0], issue};
       adapt_pipe   <= {adapt_pipe[1:0], issue & adapt};
+      restart_pipe <= {restart_pipe[1:0], issue & restart};
+      split_pipe   <= {split_pipe[1:0], split};
       tap_pipe[0]  <= tap;
       tap_pipe[1]  <= tap_pipe[0];
       tap_pipe[2]  <= tap_pipe[1];
-      write_enable <= adapt_pipe[2];
+      write_enable <= adapt_pipe[2] | restart_pipe[2];
       tap_write    <= tap_pipe[2];
     end
   end
 
-  assign add_write = adapt_pipe[2];
+  assign add_write = adapt_pipe[2] | restart_pipe[2];
   assign tap_add   = tap_pipe[2];
 
   // STORED TAP DELAY
@@ -113,13 +121,37 @@ module eq_update (
   assign sum_real = 25'(tap_real) + 25'(step_real) + 25'({1'b0, round_real});
   assign sum_imag = 25'(tap_imag) + 25'(step_imag) + 25'({1'b0, round_imag});
 
+  // START VALUES
+  // The spike is 1.0 on tap 8. The interpolator puts -1/8, 5/8, 5/8, -1/8 on taps 7 to 10,
+  // half a sample later, and its gain at DC is 1 as well.
+  logic signed [23:0] start_real;
+
   always_comb begin
-    if (sum_real[24] != sum_real[23]) begin
+    start_real = 24'sh000000;
+    if (!split_pipe[2]) begin
+      if (tap_pipe[2] == 5'd8) begin
+        start_real = 24'sh400000;
+      end
+    end else begin
+      if (tap_pipe[2] == 5'd8 || tap_pipe[2] == 5'd9) begin
+        start_real = 24'sh280000;
+      end else if (tap_pipe[2] == 5'd7 || tap_pipe[2] == 5'd10) begin
+        start_real = -24'sh080000;
+      end
+    end
+  end
+
+  always_comb begin
+    if (restart_pipe[2]) begin
+      next_real = start_real;
+    end else if (sum_real[24] != sum_real[23]) begin
       next_real = sum_real[24] ? 24'sh800000 : 24'sh7fffff;
     end else begin
       next_real = sum_real[23:0];
     end
-    if (sum_imag[24] != sum_imag[23]) begin
+    if (restart_pipe[2]) begin
+      next_imag = 24'sh000000;
+    end else if (sum_imag[24] != sum_imag[23]) begin
       next_imag = sum_imag[24] ? 24'sh800000 : 24'sh7fffff;
     end else begin
       next_imag = sum_imag[23:0];

@@ -16,6 +16,7 @@ module sequencer #(
   input  logic [1:0]  phase_wdata,
   input  logic        flip_index,
   input  logic        flip_sample,
+  input  logic [2:0]  flip_symbol,     // low bits of the decided symbol behind a flip
   output logic        index_phase_q,
   output logic        sample_phase_q,
 
@@ -23,6 +24,9 @@ module sequencer #(
   output logic [6:0]  slot_cycle,
   output logic [15:0] slot_symbol,
   output logic        slot_index,
+  output logic        slot_restart,    // taps start again in this slot's update
+  output logic        slot_split,      // with the interpolator in place of the spike
+  output logic        slot_hold,       // no adaptation in this slot
   output logic [23:0] sym_x0,
   output logic [23:0] sym_x1,
   output logic [15:0] sym_stamp
@@ -30,6 +34,17 @@ module sequencer #(
 
   localparam int SLOT_CYCLES = 72 / MAC_LANES + 2;
 
+  // The adaptation loop is 8 slots, so errors of symbols filtered before a restart reach
+  // the updates of the restart slot and the 7 after it.
+  localparam int HOLD_SLOTS  = 7;
+
+  logic        index_wait;
+  logic        sample_wait;
+  logic [2:0]  wait_slot;
+  logic [2:0]  flip_slot;
+  logic        flip_due;
+  logic        index_flip;
+  logic        sample_flip;
   logic        index_next;
   logic        sample_next;
   logic        drop_pending;
@@ -40,10 +55,36 @@ module sequencer #(
   logic        drop_now;
   logic        start_now;
   logic        take_now;
+  logic [2:0]  search_step;
+  logic        restart_pending;
+  logic [2:0]  hold_count;
+
+  // FLIP TIMING
+  // The flip of symbol m's decision comes in slot m+3 with short slots but still in slot
+  // m+2 once a slot is longer than about 50 cycles. It waits for slot m+3, so that symbol
+  // m+4 is the first with the new phase and the restart at every symbol rate.
+  assign flip_slot   = (index_wait || sample_wait) ? wait_slot : 3'(flip_symbol + 3'd3);
+  assign flip_due    = slot_symbol[2:0] == flip_slot;
+  assign index_flip  = (flip_index || index_wait) && flip_due;
+  assign sample_flip = (flip_sample || sample_wait) && flip_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_wait  <= 1'b0;
+      sample_wait <= 1'b0;
+      wait_slot   <= 3'd0;
+    end else begin
+      index_wait  <= (flip_index || index_wait) && !flip_due;
+      sample_wait <= (flip_sample || sample_wait) && !flip_due;
+      if (flip_index || flip_sample) begin
+        wait_slot <= 3'(flip_symbol + 3'd3);
+      end
+    end
+  end
 
   // PHASE BITS
-  assign index_next  = phase_wr ? phase_wdata[0] : (index_phase_q ^ flip_index);
-  assign sample_next = phase_wr ? phase_wdata[1] : (sample_phase_q ^ flip_sample);
+  assign index_next  = phase_wr ? phase_wdata[0] : (index_phase_q ^ index_flip);
+  assign sample_next = phase_wr ? phase_wdata[1] : (sample_phase_q ^ sample_flip);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,6 +93,25 @@ module sequencer #(
     end else begin
       index_phase_q  <= index_next;
       sample_phase_q <= sample_next;
+    end
+  end
+
+  // TAP RESTART
+  // Each flip moves the search on by one step and restarts the taps in the next slot. The
+  // flips alternate between index and sample phase, so the pairs dropped by two sample flips
+  // turn the index parity too: steps 0 to 3 and 4 to 7 each meet all four phase pairs once,
+  // the first four with the spike and the last four with the interpolator.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_step     <= 3'd0;
+      restart_pending <= 1'b0;
+    end else begin
+      if (index_flip || sample_flip) begin
+        search_step     <= search_step + 3'd1;
+        restart_pending <= 1'b1;
+      end else if (start_now) begin
+        restart_pending <= 1'b0;
+      end
     end
   end
 
@@ -95,18 +155,30 @@ module sequencer #(
   // SLOT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_start  <= 1'b0;
-      slot_cycle  <= 7'h7f;
-      slot_symbol <= 16'd0;
-      slot_index  <= 1'b0;
-      started     <= 1'b0;
+      slot_start   <= 1'b0;
+      slot_cycle   <= 7'h7f;
+      slot_symbol  <= 16'd0;
+      slot_index   <= 1'b0;
+      started      <= 1'b0;
+      slot_restart <= 1'b0;
+      slot_split   <= 1'b0;
+      slot_hold    <= 1'b0;
+      hold_count   <= 3'd0;
     end else begin
       slot_start <= start_now;
       if (start_now) begin
-        slot_cycle  <= 7'd0;
-        slot_symbol <= slot_symbol + 16'(started);
-        slot_index  <= (slot_symbol[0] ^ started) ^ index_phase_q;
-        started     <= 1'b1;
+        slot_cycle   <= 7'd0;
+        slot_symbol  <= slot_symbol + 16'(started);
+        slot_index   <= (slot_symbol[0] ^ started) ^ index_phase_q;
+        started      <= 1'b1;
+        slot_restart <= restart_pending;
+        slot_split   <= search_step[2];
+        slot_hold    <= restart_pending || (hold_count != 3'd0);
+        if (restart_pending) begin
+          hold_count <= 3'(HOLD_SLOTS);
+        end else if (hold_count != 3'd0) begin
+          hold_count <= hold_count - 3'd1;
+        end
       end else if (slot_cycle != 7'h7f) begin
         slot_cycle <= slot_cycle + 7'd1;
       end
@@ -122,5 +194,7 @@ module sequencer #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) pair_pop |-> pair_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (flip_index || flip_sample) |-> !(index_wait || sample_wait));
 
 endmodule

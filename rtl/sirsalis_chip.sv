@@ -1,5 +1,7 @@
 // Pad ring of the Sirsalis-DEMOD chip around the demodulator core.
-module sirsalis_chip (
+module sirsalis_chip #(
+  parameter int MAC_LANES = 2             // complex MAC lanes of the equalizer, 1 to 3
+) (
   input  wire         smp_clk,
   input  wire         smp_valid,
   input  wire  [11:0] smp_data,
@@ -332,7 +334,9 @@ module sirsalis_chip (
   sg13g2_IOPadIOVss u_pad_iovss_s2 ();
 
   // CORE
-  demod_core u_core (
+  demod_core #(
+    .MAC_LANES (MAC_LANES)
+  ) u_core (
     .smp_clk      (smp_clk_in),
     .smp_valid    (smp_valid_in),
     .smp_data     (smp_data_in),
