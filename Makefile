@@ -147,6 +147,8 @@ $(FLOW)/final.def: $(FLOW)/fill.odb
 
 gds: $(GDS)/$(TOP).gds
 
+include eco/eco.mk
+
 # HAND-OFF VIEWS
 
 # Netlist, abstract, SPEF and constraints come with the typical view, and
@@ -214,10 +216,11 @@ ci:
 # WHOLE SIGN-OFF
 
 # The chip is rebuilt to GDS, then the sign-off command and the project's
-# own checks all run, and the target fails if any of them failed. Pass
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# own checks all run, and then the ECO build and its sign-off. The target
+# fails if any of them failed. Pass SIGNOFF_FLAGS=--record to renew
+# runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = gate checks
+OWN_CHECKS = gate checks eco-signoff
 
 signoff: gds
 	@status=0; \
