@@ -809,8 +809,8 @@ change, so all layers up to and including Contact stay identical to the
 signed-off GDS, which an XOR of those layers shows. The register keeps its
 reset value, so the pin is high (unlocked) during and after a reset.
 
-The inverter adds about 0.2 ns to the output path of the bit port, well
-within the 14 ns budget. The frozen RTL and scripts stay as they are, so
+The inverter and its longer wire add about 35 ps to the output path of the
+bit port at the slow corner (run eco-1), well within the 14 ns budget. The frozen RTL and scripts stay as they are, so
 that the signed-off database can still be rebuilt. The ECO is a script on
 that database, with an RTL patch in ``eco/`` that the build applies to a
 copy, and it has a separate sign-off configuration with the same limits

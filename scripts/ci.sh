@@ -25,6 +25,13 @@ else
     failed=$((failed + 1))
 fi
 
+# CHIP BENCH AT ONE AND THREE LANES
+if step lanes make -j 4 lanes; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
 # FUNCTION AND FLOW IN PARALLEL
 step function make function &
 function_job=$!
