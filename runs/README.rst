@@ -117,6 +117,51 @@ not have yet.
      - \-
      - 0 (main rules, density)
      - 1.288 mm2 of cells, 52.2%
+   * - `acquisition-sweep <acquisition-sweep.rst>`_
+     - d33763e
+     - model
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 63 of 64 starts lock, 62 within 4,080 symbols
+   * - `carrier-range <carrier-range.rst>`_
+     - d33763e
+     - model and RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - pull-in +/-1.0e-3 cycles a symbol
+   * - `mutants-4 <mutants-4.rst>`_
+     - 1ad12db and BIST changes
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28 of 30, 16 of 20
+   * - `eco-1 <eco-1.rst>`_
+     - 6d7fc88 and ECO files
+     - ECO sign-off on the signoff-2 database
+     - +0.713
+     - 0
+     - +0.137
+     - \-
+     - 0
+     - 0 cells changed, 3 nets
+   * - `extra-drc-1 <extra-drc-1.rst>`_
+     - 0a8db4c
+     - kit's extra DRC rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,178 fill, 898 Pad.fR (noted)
+     - \-
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,

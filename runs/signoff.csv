@@ -2,17 +2,17 @@ name,figure,value
 sirsalis,bench_latency_spread_cycles,1
 sirsalis,bench_latency_symbols,64.26
 sirsalis,bench_symbol_cycles,40
-sirsalis,cell_area_um2,1.28837e+06
+sirsalis,cell_area_um2,1.28932e+06
 sirsalis,core_area_um2,4.0993e+06
 sirsalis,die_area_um2,8.47136e+06
-sirsalis,excepted_endpoints,8458
-sirsalis,exceptions,26
-sirsalis,hold_slack_ns,0.137613
-sirsalis,max_delays_ns,8.695
+sirsalis,excepted_endpoints,8360
+sirsalis,exceptions,27
+sirsalis,hold_slack_ns,0.135947
+sirsalis,max_delays_ns,13.695
 sirsalis,multicycles,9
 sirsalis,period_ns,8.695
-sirsalis,power_mw,58.7194
-sirsalis,setup_slack_ns,0.713473
-sirsalis,synth_cells,65101
-sirsalis,timed_endpoints,82048
-sirsalis,wire_length_um,4.24923e+06
+sirsalis,power_mw,57.5836
+sirsalis,setup_slack_ns,0.742545
+sirsalis,synth_cells,65306
+sirsalis,timed_endpoints,82340
+sirsalis,wire_length_um,4.32903e+06
