@@ -32,8 +32,8 @@ The timing views cover the core at 1.08, 1.2 and 1.32 V and the pads at
   the static drop was judged with all twelve feeding the ring.
 - The static drop limit is 2% of a rail at 1.25 times the power of the
   heaviest workload, which is 1.6% at the workload's own power. Sign-off
-  measured 58.7 mW for that workload, with a drop of 1.15% on VDD and 0.45%
-  on VSS (run signoff-2).
+  measured 57.6 mW for that workload, with a drop of 1.16% on VDD and 0.43%
+  on VSS (run signoff-3).
 - The I/O cells join their four supply rails by abutment round the ring, so
   the I/O supply pads feed every pad driver.
 
@@ -172,7 +172,7 @@ tables over SPI before it sets CTRL.run.
 Scan
 ----
 
-Four balanced chains of 2,448 or 2,449 flops run from scan_in[3:0] to
+Four balanced chains of 2,456 flops each run from scan_in[3:0] to
 scan_out[3:0] on the south side. Every flop of the design is in a chain,
 the wrapper registers round the SRAMs included. The SRAM macros and the
 spare flops are not.
