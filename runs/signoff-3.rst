@@ -28,6 +28,14 @@ project's own checks ran after it in the same clone::
    spares 1.67% ... 106 complete groups of 106, worst distance 168 um ..., 0 of 77991 cells beyond 200 um: PASS
    decap 5.46%, 6239 cells of 70450 um2 against 1289318 um2 of standard cells (target 5% at least): PASS
 
+With the record written, the same clone ran the release::
+
+   signoff run signoff/sirsalis.toml --release -j 6      (58 minutes, beside the ECO's runs)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sirsalis: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+As a release of over 10,000 cells it left the kit's extra DRC rules out.
+
 Earlier in the closure a run of commit 85352eb was stopped by the machine's
 memory limit beside another sign-off, after it had shown two faults that
 the next commits fixed: the bound from spi_cs_n to the spi_miso port
