@@ -173,12 +173,12 @@ not have yet.
      - 1.289 mm2 of cells, 52.2%
    * - `eco-2 <eco-2.rst>`_
      - 2ccb1c0
-     - ECO on the signoff-3 database
-     - +0.831 (stage)
+     - ECO sign-off on the signoff-3 database
+     - +0.743
      - 0
-     - +0.144 (stage)
+     - +0.136
      - \-
-     - \-
+     - 0 (main rules, density)
      - 0 cells changed, 21 layers equal
 
 The hold figure of placement-1 is before hold repair, which follows the

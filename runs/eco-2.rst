@@ -42,8 +42,18 @@ frozen (11 of 11: ports, placement, base layers, clock tree, pins, pin
 order, outline and the top metals unchanged), antenna, placement,
 parasitics, electrical, slack (60 of 60), corners, coverage, grid, power,
 exceptions, constrained, clocks and sdc. It had not yet given drc, lvs,
-ir, routing, rtl, gatesim, mutants, goals and record. A third run was
-started at once.
+ir, routing, rtl, gatesim, mutants, goals and record. A third run,
+started at once with ``--record``, passed every check in 51 minutes::
+
+   PASS  frozen       11 of 11 items passed, 560 s
+   PASS  drc          3 of 3 items passed, 2484 s
+   PASS  gatesim      24 of 24 items passed, 2638 s
+   PASS  mutants      2 of 2 items passed, 2873 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS sirsalis_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv under sirsalis_eco. The ECO's
+release run (``--release``) has not been run yet.
 
 ================================  ==============  ==============
 Figure                            signoff-3       ECO

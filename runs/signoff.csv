@@ -16,3 +16,20 @@ sirsalis,setup_slack_ns,0.742545
 sirsalis,synth_cells,65306
 sirsalis,timed_endpoints,82340
 sirsalis,wire_length_um,4.32903e+06
+sirsalis_eco,bench_latency_spread_cycles,1
+sirsalis_eco,bench_latency_symbols,64.26
+sirsalis_eco,bench_symbol_cycles,40
+sirsalis_eco,cell_area_um2,1.28932e+06
+sirsalis_eco,core_area_um2,4.0993e+06
+sirsalis_eco,die_area_um2,8.47136e+06
+sirsalis_eco,excepted_endpoints,8360
+sirsalis_eco,exceptions,27
+sirsalis_eco,hold_slack_ns,0.135947
+sirsalis_eco,max_delays_ns,13.695
+sirsalis_eco,multicycles,9
+sirsalis_eco,period_ns,8.695
+sirsalis_eco,power_mw,57.5836
+sirsalis_eco,setup_slack_ns,0.742545
+sirsalis_eco,synth_cells,65223
+sirsalis_eco,timed_endpoints,82340
+sirsalis_eco,wire_length_um,4.32904e+06
