@@ -101,6 +101,17 @@ eco-xor-broken: $(ECO_XOR)/moved_cell.gds $(ECO_SIGNED_GDS)
 eco-checks: $(ECO_FLOW)/final.def
 	$(MAKE) --no-print-directory -k -o $(FLOW)/fill.odb checks CHECK_DEF=$(ECO_FLOW)/final.def CHECK_LOGS=$(ECO)/checks
 
+# GATE-LEVEL CHECKS
+
+# The scan shift and the reset from an unknown state run on the ECO netlist,
+# and the reset check also on the patched RTL. The chains are the signed-off
+# build's, since the ECO adds no flop.
+$(ECO_FLOW)/final.v: $(ECO_FLOW)/eco.odb
+
+eco-gate: $(ECO_FLOW)/final.v $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory -k gate NETLIST=$(ECO_FLOW)/final.v GATE_DIR=$(ECO)/gate \
+	  RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
+
 # SIGN-OFF
 
 # The sign-off command and the ECO's own checks all run, and the target
@@ -108,7 +119,7 @@ eco-checks: $(ECO_FLOW)/final.def
 eco-signoff: eco eco-gds $(ECO_SIGNED_GDS)
 	@status=0; \
 	signoff run signoff/sirsalis_eco.toml --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	for target in eco-xor eco-xor-broken eco-checks; do $(MAKE) --no-print-directory -k $$target || status=1; done; \
+	for target in eco-xor eco-xor-broken eco-checks eco-gate; do $(MAKE) --no-print-directory -k $$target || status=1; done; \
 	exit $$status
 
-.PHONY: eco eco-gds eco-xor eco-xor-broken eco-checks eco-signoff
+.PHONY: eco eco-gds eco-xor eco-xor-broken eco-checks eco-gate eco-signoff
