@@ -33,7 +33,7 @@ The timing views cover the core at 1.08, 1.2 and 1.32 V and the pads at
 - The static drop limit is 2% of a rail at 1.25 times the power of the
   heaviest workload, which is 1.6% at the workload's own power. Sign-off
   measured 57.6 mW for that workload, with a drop of 1.16% on VDD and 0.43%
-  on VSS (run signoff-3).
+  on VSS (run release-1).
 - The I/O cells join their four supply rails by abutment round the ring, so
   the I/O supply pads feed every pad driver.
 
@@ -257,9 +257,9 @@ are in the SDC of each mode and must be applied with the models. The bist
 mode times like func with bist_en high, and the scan mode is given by its
 SDC alone.
 
-The signed-off build comes from the frozen RTL through ``make gds``.
-
-Its sign-off run is named in the README, with its status.
+The signed-off build comes from the frozen RTL through ``make gds``. It
+passed the whole sign-off and its release run in release-1, the run
+record of release 1.0.
 
 Lock-polarity ECO
 -----------------
@@ -280,6 +280,5 @@ The ECO build's views are written by the same steps from the ECO's routed
 database. Its RTL is the frozen RTL with eco/bit_lock.patch applied. In
 the timing models the bit_lock arc grows by 33 ps at the slow corner and
 10 ps at the fast one, far inside the 14 ns budget of the bit port. The pad
-list is the same for both builds.
-
-Its sign-off run is named in the README, with its status.
+list is the same for both builds. The ECO build passed its whole sign-off
+and its release run in release-1.

@@ -180,6 +180,15 @@ not have yet.
      - \-
      - 0 (main rules, density)
      - 0 cells changed, 21 layers equal
+   * - `release-1 <release-1.rst>`_
+     - 6dca1f0
+     - make signoff and both release runs
+     - +0.743
+     - 0
+     - +0.136
+     - \-
+     - 0 (main rules, density)
+     - 1.289 mm2 of cells, 52.2%; ECO 0 cells changed
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
