@@ -28,7 +28,13 @@ CASES = {
     "slow_bursty": dict(first=4000, symbols=2000, cycles=80, channel=LOWER, phase=3.0, seed=2),
     "acquire_even": dict(first=6000, symbols=4200, cycles=40, channel=RATED, phase=5.0, seed=3, timing=-0.25),
     "acquire_odd": dict(first=6001, symbols=2800, cycles=40, channel=RATED, phase=0.5, seed=4, timing=-0.4375),
+    "acquire_slow": dict(first=7001, symbols=600, cycles=60, channel=RATED, phase=0.7, seed=10, lock_window=0x0280),
 }
+
+# acquire_slow is the rated stream sent at 60 cycles a symbol, where the lock
+# detector's flip reaches the sequencer a slot before it takes effect. Windows
+# of 128 symbols keep the case short, and it must lock after one index flip.
+SLOW_FLIPS = [0]
 
 # WINDOW WRITES
 # (select, address, word) as the host writes them after the tables
@@ -127,9 +133,12 @@ def transmitted(case):
 
 
 def case_registers(case):
-    """Reset values, except LATENCY and the enables that the case turns off."""
-    return receiver.Registers(latency=LATENCY_SYMBOLS * case["cycles"], adapt=case.get("adapt", True),
-                              carrier=case.get("carrier", True), acquire=case.get("acquire", True))
+    """Reset values, except LATENCY and the settings that the case changes."""
+    registers = receiver.Registers(latency=LATENCY_SYMBOLS * case["cycles"], adapt=case.get("adapt", True),
+                                   carrier=case.get("carrier", True), acquire=case.get("acquire", True))
+    if "lock_window" in case:
+        registers.lock_window = case["lock_window"]
+    return registers
 
 
 def register_words(registers, pairs, cycles, offset, lock_symbol):
@@ -199,6 +208,8 @@ def run_case(name, case, tables):
         failures.append("phase flipped")
     if name.startswith("acquire") and not trace.flips:
         failures.append("locked without a flip")
+    if name == "acquire_slow" and [kind for _, kind in trace.flips] != SLOW_FLIPS:
+        failures.append(f"flips {trace.flips}, not one index flip")
     return result, summary, failures
 
 

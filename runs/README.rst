@@ -189,6 +189,15 @@ not have yet.
      - \-
      - 0 (main rules, density)
      - 1.289 mm2 of cells, 52.2%; ECO 0 cells changed
+   * - `bench-2 <bench-2.rst>`_
+     - release-1 and bench checks
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28 of 30, 18 of 20
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
