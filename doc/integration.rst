@@ -216,7 +216,9 @@ Views
 ``make views`` writes the signed-off build's views to build/views and the
 ECO build's to build/views_eco. Each timing model is written in a run of
 its own, with one corner's libraries loaded, since a model written with
-several corners loaded takes the slow delays for all of them.
+several corners loaded takes the slow delays for all of them. In the views
+of release-1, core_clk to bit_lock is 4.94 ns in the slow model and
+2.06 ns in the fast one.
 
 .. list-table::
    :header-rows: 1

@@ -181,7 +181,7 @@ not have yet.
      - 0 (main rules, density)
      - 0 cells changed, 21 layers equal
    * - `release-1 <release-1.rst>`_
-     - 6dca1f0
+     - 6dca1f0, 20bd980
      - make signoff and both release runs
      - +0.743
      - 0

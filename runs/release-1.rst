@@ -1,8 +1,9 @@
 Release 1.0 runs
 ================
 
-The release runs started from a clean checkout of commit 6dca1f0 on a new
-machine, with build/ empty. ``make signoff`` rebuilt the chip from
+The release runs were made twice, first from a clean checkout of commit
+6dca1f0 on a new machine, with build/ empty, and then from one of the
+release commit 20bd980, which the last section gives. ``make signoff`` rebuilt the chip from
 synthesis to GDS, ran the whole sign-off and the project's own checks,
 then built the ECO from the routed database and ran its sign-off, XOR and
 layout checks. The flow took 5 minutes to the routed database and 6 more
@@ -60,8 +61,10 @@ of 181 general rules, the latch-up sets LU.c and LU.d1 and the fill rules
 had finished. The command lines that sign-off wrote for the
 unfinished sets were then started again, each on one core, on the same
 checked GDS. LU.d1 (16 minutes) and the fill rules (9 minutes) finished
-with no marker. The general set and LU.c had not finished when this record
-was written.
+with no marker. The general set was ended by the memory limit again, after
+1 hour 51 minutes, while the release commit's runs shared the machine.
+LU.c had run for three hours on one core without a result when this record
+was written. Both stay unchecked on this GDS.
 
 =======================  ==================  ==================
 Figure                   Chip                ECO
@@ -82,7 +85,44 @@ cells changed            \-                  0
 The ECO netlist's synthesis count is that of the patched RTL, which
 equivalence takes as the ECO's reference. The routed cells are the chip's.
 
-Not run here: the scan shift and reset checks on the ECO netlist, which
-``make eco-gate`` now adds to the ECO's checks. Run on this ECO build,
-they passed: 4 chains shifted, and 10 control outputs were known after
-reset on the netlist and on the patched RTL, with bit_lock high in reset.
+The scan shift and reset checks did not yet run on the ECO netlist in
+this checkout. ``make eco-gate`` now adds them to the ECO's checks. Run on
+this ECO build, they passed: 4 chains shifted, and 10 control outputs were
+known after reset on the netlist and on the patched RTL, with bit_lock high
+in reset.
+
+The release commit
+------------------
+
+Commit 20bd980 adds ``make eco-gate`` and these documents to 6dca1f0. A
+clean checkout of it ran the same sequence, beside the bench work of
+runs/bench-2.rst and a CI run on a loaded machine. ``make signoff``
+exited 0 after 1 hour 41 minutes::
+
+   SIGNOFF PASS sirsalis: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sirsalis_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s              (both)
+   xor: 21 layers through Contact identical in 112 s: PASS
+   xor: 4 of 21 layers through Contact differ: FAIL             (one inverter moved, must fail)
+   scan_shift: 4 chains passed, 0 failed                        (chip and ECO netlists)
+   reset_x: 10 control outputs passed, 0 failed                 (both netlists, both RTLs)
+   reset_x: at release bit_clk=0 bit_valid=0 bit_lock=1 ...     (ECO)
+
+The utilization, spare and decap lines of both layouts equal those above.
+The release runs followed::
+
+   signoff run signoff/sirsalis.toml --release -j 6                 (67 minutes)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3998 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sirsalis: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/sirsalis_eco.toml --release -j 6             (51 minutes)
+   PASS  frozen       11 of 11 items passed, 482 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sirsalis_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The hand-off views (``make views``) were built for both builds from the
+build of the 6dca1f0 checkout in 90 seconds. Each timing model carries its
+own corner's delays: core_clk to bit_lock is 4.94 ns in the slow model, 3.01 ns in the
+typical and 2.06 ns in the fast one, at the smallest load.
