@@ -63,8 +63,8 @@ unfinished sets were then started again, each on one core, on the same
 checked GDS. LU.d1 (16 minutes) and the fill rules (9 minutes) finished
 with no marker. The general set was ended by the memory limit again, after
 1 hour 51 minutes, while the release commit's runs shared the machine.
-LU.c had run for three hours on one core without a result when this record
-was written. Both stay unchecked on this GDS.
+LU.c ran for over four hours on one core without a result and was left
+running at the end of the session. Both stay unchecked on this GDS.
 
 =======================  ==================  ==================
 Figure                   Chip                ECO
