@@ -53,9 +53,63 @@ before (freq[23:8])   -38                   fails, more than 512 off
 after (integral)      -8460 (-8389 wanted)  passes
 ====================  ====================  ========================
 
-What is open: at 5e-3 cycles a symbol (carrier_beyond) the RTL ends with
-NCO_FREQ 16822 where the model ends with 20783, on the committed RTL as
-well, so the two part ways somewhere beyond the pull-in range. The bench
-therefore checks only the stated outcome of that case (no lock, NCO_FREQ
-away from the offset). Tracking beyond the pull-in range and the ramp limit
-were derived, not simulated.
+Tracking beyond the pull-in range and the ramp limit were derived, not
+simulated.
+
+carrier_beyond against the model
+--------------------------------
+
+The RTL ended carrier_beyond with NCO_FREQ 16822 and the model with 20783,
+so the bench had compared only the stated outcome of that case (no lock,
+NCO_FREQ away from the offset). Neither the RTL nor the model was wrong.
+The bench runs carrier_beyond right after carrier_edge with only a datapath
+reset between them, and that reset keeps the memories (interface
+specification, Resets: "Registers, memories, SPI and the bit_clk divider
+keep running").
+The chip therefore started carrier_beyond from the taps that carrier_edge
+had adapted, while the model starts every case from the start taps of the
+tables (1.0 on tap 8).
+
+We dumped both sides per symbol: the equalizer output, the derotated
+samples with their NCO phases, the tentative decisions, the LMS and phase
+errors, and the frequency word, integral and NCO phase at every slot start.
+carrier_edge matches on every symbol. In carrier_beyond the first
+difference is the equalizer output of symbol 0, given as {Q, I} of both
+samples::
+
+   Y 0   RTL fffcffdd ffc5ffec   model 00000000 00000000
+
+The start taps delay the stream by four symbols, so the model's first
+outputs are zero, and the adapted taps of the chip are not. The phase
+errors differ from the first one (symbol 2), and the loop then drifts on
+another path. The model started from the final taps of carrier_edge ends
+with NCO_FREQ 16822, the chip's value. The chip with the start taps loaded
+again ends with 20783 and matches the model on every dumped value of all
+1,200 symbols.
+
+The bench now loads the start taps before carrier_beyond, as the half-range
+and slow-flip sections already did, and compares NCO_FREQ and the 24 taps
+with the model's final state after the outcome checks. The RTL, the model
+and the cases are unchanged, and a fresh run of the generator wrote
+identical files.
+
+=======================================  ==============  ====================
+bench run carrier, carrier_beyond        NCO_FREQ        final state
+=======================================  ==============  ====================
+taps left from carrier_edge, compared    16822 (20783)   fails
+start taps loaded again                  20783 (20783)   passes, taps equal
+=======================================  ==============  ====================
+
+The first row was run once on purpose, with the comparison in place and the
+reload left out::
+
+   BENCH FAIL: carrier: NCO_FREQ at the end of the stream is 0x41b6, expected 0x512f at 3121275.4 ns
+
+Sign-off's design and bench checks then passed with the change::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 76 s
+
+The lock-polarity ECO's patch still applies to the bench, and its patched
+copy passes the carrier run in the simulator. The ECO's own sign-off was not
+run again.
