@@ -43,7 +43,6 @@
     * - spi_cs_n high
       - The SPI shifter and its bit count.
       - 100 ns
-Only in b/doc: interface.rst.orig
 --- a/rtl/sirsalis_chip.sv
 +++ b/rtl/sirsalis_chip.sv
 @@ -30,6 +30,7 @@
@@ -69,7 +68,6 @@ Only in b/doc: interface.rst.orig
    );
  
    sg13g2_IOPadOut16mA u_pad_bit_data_0 (
-Only in b/rtl: sirsalis_chip.sv.orig
 --- a/tb/bit_port_monitor.sv
 +++ b/tb/bit_port_monitor.sv
 @@ -15,7 +15,7 @@
@@ -150,4 +148,3 @@ Only in b/rtl: sirsalis_chip.sv.orig
      end
    endtask
  
-Only in b/tb: sirsalis_tb.sv.orig

@@ -11,14 +11,21 @@ ECO_SIGNED_GDS ?= $(GDS)/$(TOP).gds
 
 # PATCHED COPY
 
+# Every hunk must match its context exactly, so that the patch fails on a
+# base that it does not fit. The copy is patched aside and moved into place
+# only when every hunk applied.
+ECO_PATCH_FLAGS = --fuzz=0 --forward --batch --no-backup-if-mismatch
+
 $(ECO)/src.sum: eco/bit_lock.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard doc/*.rst) FORCE
 	$(stamp)
 
 $(ECO_SRC)/design.json: $(ECO)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb doc $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/bit_lock.patch
+	rm -rf $(ECO_SRC) $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r design.json rtl tb doc $(ECO_SRC).new/
+	patch -d $(ECO_SRC).new -p1 $(ECO_PATCH_FLAGS) --dry-run < eco/bit_lock.patch
+	patch -d $(ECO_SRC).new -p1 $(ECO_PATCH_FLAGS) < eco/bit_lock.patch
+	mv $(ECO_SRC).new $(ECO_SRC)
 
 # Sign-off reads paths from the project's root, so the copy's design file
 # names the patched sources there. Model and stimulus are the frozen ones.
