@@ -3,61 +3,54 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
+started=$SECONDS
 
+# Each step writes its log and a line with its result and time.
 step() {
     local name=$1
     shift
+    local begin=$SECONDS
     if "$@" >"build/ci/$name.log" 2>&1; then
-        echo "PASS $name"
+        echo "PASS $name ($((SECONDS - begin)) s)" >"build/ci/$name.result"
         return 0
     fi
-    echo "FAIL $name (last lines of build/ci/$name.log)"
-    tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+    {
+        echo "FAIL $name ($((SECONDS - begin)) s), last lines of build/ci/$name.log"
+        tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+    } >"build/ci/$name.result"
     return 1
 }
 
-# UNIT TESTS
-if step unit make unit; then
-    passed=$((passed + 1))
-else
-    failed=$((failed + 1))
-fi
+# CHECKS ON THE PLACED DESIGN
+# They run one after another, since each make call checks the stamps of
+# synthesis and placement, which two calls side by side would both rewrite.
+placed_checks() {
+    step flow make place || return 1
+    step equiv make equiv
+    step early make early
+    step floorplan-check make floorplan-check
+}
 
-# CHIP BENCH AT ONE AND THREE LANES
-if step lanes make -j 4 lanes; then
-    passed=$((passed + 1))
-else
-    failed=$((failed + 1))
-fi
-
-# FUNCTION AND FLOW IN PARALLEL
+# EVERY STEP SIDE BY SIDE
+# The function checks take longest, so they start first. The unit tests and
+# the lane runs share the cores with placement and the proofs.
+rm -f build/ci/*.result
 step function make function &
-function_job=$!
-step flow make place &
-flow_job=$!
+placed_checks &
+{ step unit make unit; step lanes make -j 4 lanes; } &
+wait
 
-if wait $flow_job; then
-    passed=$((passed + 1))
+steps="unit lanes function flow equiv early floorplan-check"
+passed=0
+failed=0
+for name in $steps; do
+    if [ -f "build/ci/$name.result" ] && head -n 1 "build/ci/$name.result" | grep -q '^PASS'; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    cat "build/ci/$name.result" 2>/dev/null || echo "FAIL $name (not run)"
+done
 
-    # CHECKS ON THE PLACED DESIGN
-    for target in equiv early floorplan-check; do
-        if step "$target" make "$target"; then
-            passed=$((passed + 1))
-        else
-            failed=$((failed + 1))
-        fi
-    done
-else
-    failed=$((failed + 4))
-fi
-
-if wait $function_job; then
-    passed=$((passed + 1))
-else
-    failed=$((failed + 1))
-fi
-
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(((SECONDS - started + 30) / 60)) min"
 [ "$failed" -eq 0 ]
