@@ -217,8 +217,9 @@ and the listed weaknesses. The fixes came after RTL freeze.
        quarter-symbol start at both index parities.
      - Model sweep over one symbol in sixteenths (runs/acquisition-sweep.rst).
        Bench runs ``acquire_even`` (-1/4 symbol) and ``acquire_odd``
-       (-7/16), which fail without the restart. Two starts of 64 in the
-       sweeps lock later than the stated time and stay listed.
+       (-7/16), which fail without the restart. The stated acquisition time
+       comes from a sweep of 768 starts (runs/acquisition-sweep-2.rst), and
+       ``acquire_odd`` also runs its slowest start against it.
    * - 22
      - At three MAC lanes the equalizer output reaches the derotator in cycle
        13 of a 26-cycle slot, after the branch metrics need it.

@@ -205,10 +205,14 @@ k mod 8                   taps
 Every other tap is 0, and so are the extra fraction bits. A PHASE write
 leaves the count. The restart slot and the seven slots after it do not
 adapt. With the reset values, one pass over the eight restart patterns and
-phase pairs takes 4,080 symbols, and a stream at any timing offset and either
-index parity is locked within that pass at the bench's Eb/N0 of 20 dB. At
-that Eb/N0 a pass can miss with a small probability (2 of 64 starts in the
-model's sweeps), and the search then goes on.
+phase pairs takes 4,080 symbols.
+
+The acquisition time at the bench's Eb/N0 of 20 dB is 4,086 symbol periods
+from the first sample pair to the rise of bit_lock, for a stream at any
+timing offset and either index parity whose search locks in its first pass.
+Over the model's sweeps 831 of 832 starts did. Noise can spoil a pass, and
+the search then locks one pass, 4,080 symbols, later. The one such start of
+the sweeps locked at symbol 6,123, the worst case seen.
 
 SPI port
 --------

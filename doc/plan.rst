@@ -418,14 +418,49 @@ slot m+3 starts. The timing is therefore the same at every symbol rate.
 
 Each step lasts LOCK_WINDOW[15:8] windows, so one pass of the search takes
 8 x 2 x 255 = 4,080 symbols (1.42 ms at the rated rate) at the reset values.
-The acquisition time is one pass: a stream at any timing offset and either
-index parity locks within 4,080 symbols of its first symbol. Noise can make
-the step that fits miss both its windows, and the search then goes round
-again. The model's sweeps over one symbol of timing offset in steps of 1/16
-through the bench's channel, at two noise seeds, locked 62 of 64 starts
-within one pass, the slowest after 3,828 symbols. One start locked in the
-first window of the second pass (4,083 symbols) and one not within 4,600
-(runs/acquisition-sweep.rst).
+The verdict on a window comes with the ACS of its last symbol, three slots
+after that symbol is filtered, so a start that fits only the eighth step and
+locks in its second window holds lock from symbol 4,083.
+
+We state the acquisition time from a model sweep through the bench's
+channel (runs/acquisition-sweep-2.rst). It ran 768 starts: 16 timing offsets
+a sixteenth of a symbol apart over one whole symbol, both index parities, and
+24 pairs of noise seed and carrier phase, each stream 12,500 symbols long so
+that a third pass would still show.
+
+=============================================  ========================
+Acquisition at the reset values                Sweep of 768 starts
+=============================================  ========================
+Locked within the first pass                   768 (100%)
+Needed a second or third pass                  0
+Slowest lock, model                            symbol 4,083 (one start)
+Next slowest                                   symbol 3,828 (47 starts)
+=============================================  ========================
+
+On the RTL the slowest start raises bit_lock 4,086 symbol periods after its
+first sample pair, and this is the stated acquisition time for a search
+that locks in its first pass. Beyond the 4,083 slots of the model it counts
+the three pairs that the sample flips drop and the slot under way when the
+lock rises. The bench runs the slowest start against this figure
+(acquire_worst).
+
+A pass is lost when noise keeps both windows of the step that fits below
+LOCK_THRESH, and the start then locks one pass (4,080 symbols) later. The
+first window of a step spans most of the equalizer's pull-in from the
+restart taps, and in the sweep it failed at 32% of the starts. The second
+window then decides. Over the sweep the second window of the step that fit
+cleared LOCK_THRESH by 0.3 to 149 (median 109, and less than 50 at 74
+starts), and no start lost a pass. The earlier sweep of 64 starts at 4,600
+symbols lost one (+3/8 symbol, even), which locked at symbol 6,123 once its
+stream was continued. Over both sweeps 1 of 832 starts (0.12%) therefore
+needed a second pass, and 6,123 symbols is the worst case seen. That start
+is not run on the bench. A lower LOCK_THRESH does not help, since windows of
+steps that did not fit reached 1,849, and one reached 1,866 and locked for a
+single window.
+
+In 12 of the 768 starts the decisions were still wrong at times in the
+window after lock, while the equalizer settled (2 to 14 symbols, the last
+224 symbols after lock). Every byte was correct from one window after lock.
 
 Memories
 --------
@@ -842,7 +877,8 @@ workload      rated rate, sample clock 0.1% fast, all lanes adapting in each
               symbol, prints FIGURE symbol_cycles
 slow_bursty   half the rate in bursts of smp_valid, latency constant
 acquire_even  start mid-stream with an even first index, acquire
-acquire_odd   start mid-stream with an odd first index, acquire
+acquire_odd   start mid-stream with an odd first index, acquire, then the
+              slowest start of the sweep within the acquisition time
 late          LATENCY lowered until bytes are late, later bytes keep their time
 ============  ==================================================================
 

@@ -21,7 +21,7 @@
  unlocked, the detector flips the index phase, and at the next such event the
  sample phase, alternately. PHASE shows the bits.
  
-@@ -451,7 +452,7 @@
+@@ -455,7 +456,7 @@
       - Everything: registers to their reset values, FIFO, datapath, bit
         port, SPI shifter, self-test.
       - 200 ns, with core_clk running
@@ -30,7 +30,7 @@
         impedance unless spi_cs_n is low, and then 0. A SPI frame that was
         under way when rst_n rose is ignored to its end, and the next frame
         after spi_cs_n has been high is served. The FIFO takes pairs from the
-@@ -462,9 +463,9 @@
+@@ -466,9 +467,9 @@
         output packing and the cycle counter. Registers, memories, SPI and
         the bit_clk divider keep running.
       - 200 ns (set, wait, clear)
@@ -92,7 +92,7 @@
        phase_length = 0;
 --- a/tb/sirsalis_tb.sv
 +++ b/tb/sirsalis_tb.sv
-@@ -562,7 +562,7 @@
+@@ -591,13 +591,13 @@
      if (rst_n && bit_valid) begin
        byte_values.push_back(bit_data);
        byte_times.push_back(bit_fall_time);
@@ -101,7 +101,15 @@
      end
    end
  
-@@ -1102,9 +1102,9 @@
+-  realtime lock_rise_time = 0.0;     // last rising edge of bit_lock
++  realtime lock_rise_time = 0.0;     // last assertion of bit_lock
+ 
+-  always @(posedge bit_lock) begin
++  always @(negedge bit_lock) begin
+     lock_rise_time = $realtime;
+   end
+ 
+@@ -1138,9 +1138,9 @@
      end
    endtask
  
@@ -114,7 +122,7 @@
      end
    endtask
  
-@@ -1198,7 +1198,7 @@
+@@ -1234,7 +1234,7 @@
            #(real'($urandom_range(90)));
            rst_n = 1'b0;
            #(1.0);
@@ -123,7 +131,7 @@
            if (spi_miso !== 1'b0) begin
              fail("spi_miso not 0 while rst_n and spi_cs_n are low");
            end
-@@ -1334,13 +1334,13 @@
+@@ -1370,13 +1370,13 @@
      set_ctrl(CTRL_RUN | CTRL_ADAPT | CTRL_CARRIER | CTRL_DP_RESET);
      release_edge = spi_last_rise;
      #(release_edge + 25.0 * core_period - $realtime);
@@ -139,7 +147,7 @@
      spi_read(REG_PHASE, 7, words);
      foreach (words[k]) begin
        expect_equal($sformatf("register 0x%02h after a datapath reset", REG_PHASE + k), words[k], saved[k]);
-@@ -1691,7 +1691,7 @@
+@@ -1727,7 +1727,7 @@
        lock_byte = j;
      end
      if (lock_byte < 0) begin

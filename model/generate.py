@@ -29,12 +29,22 @@ CASES = {
     "acquire_even": dict(first=6000, symbols=4200, cycles=40, channel=RATED, phase=5.0, seed=3, timing=-0.25),
     "acquire_odd": dict(first=6001, symbols=2800, cycles=40, channel=RATED, phase=0.5, seed=4, timing=-0.4375),
     "acquire_slow": dict(first=7001, symbols=600, cycles=60, channel=RATED, phase=0.7, seed=10, lock_window=0x0280),
+    "acquire_worst": dict(first=6001, symbols=4600, stream=12500, cycles=40, channel=RATED, phase=3.1, seed=37,
+                          timing=0.1875, settle=255, bytes=40),
 }
 
 # acquire_slow is the rated stream sent at 60 cycles a symbol, where the lock
 # detector's flip reaches the sequencer a slot before it takes effect. Windows
 # of 128 symbols keep the case short, and it must lock after one index flip.
 SLOW_FLIPS = [0]
+
+# acquire_worst is the start of the acquisition sweep that locked last, in the
+# second window of the eighth step. It is cut from the sweep's stream of
+# 12,500 symbols, so its noise is the sweep's, and it must lock in that window.
+# The equalizer is still settling then, so bytes are compared from one window
+# after the lock (settle).
+PASS_WINDOWS = 16
+WORST_LOCK = PASS_WINDOWS * 255 + 3
 
 # WINDOW WRITES
 # (select, address, word) as the host writes them after the tables
@@ -119,15 +129,18 @@ def symbol_offset(decided, sent):
 
 def transmitted(case):
     """Sent symbols and the quantized samples of the case's stream."""
+    # The noise of a sample depends on the length of the stream drawn, so a
+    # case cut from a longer sweep stream draws that length and keeps the start.
+    drawn = case.get("stream", case["symbols"])
     rng = np.random.default_rng(case["seed"])
-    total = case["first"] + case["symbols"] + 8
+    total = case["first"] + drawn + 8
     aidx = rng.integers(0, 4, total)
     index = cpm.symbol_index(np.arange(total), 0)
     link = dataclasses.replace(case["channel"], carrier_phase=case["phase"])
     if "timing" in case:
         link = dataclasses.replace(link, timing_offset=case["timing"])
-    samples = channel.received(aidx, index, case["first"], case["symbols"], link, case["seed"] + 100)
-    sample_re, sample_im, clipped = channel.quantize(samples)
+    samples = channel.received(aidx, index, case["first"], drawn, link, case["seed"] + 100)
+    sample_re, sample_im, clipped = channel.quantize(samples[:2 * case["symbols"]])
     sent = aidx[case["first"]:case["first"] + case["symbols"]]
     return sent, sample_re, sample_im, clipped
 
@@ -183,7 +196,8 @@ def run_case(name, case, tables):
     errors = []
     for first in range(0, max(trace.decided) - 2, 4):
         numbers = range(first, first + 4)
-        if first < lock_symbol - RELEASE_SYMBOLS or first - offset < 0:
+        start = lock_symbol + case["settle"] if "settle" in case else lock_symbol - RELEASE_SYMBOLS
+        if first < start or first - offset < 0:
             continue
         if first + 3 - offset >= len(sent) or any(n not in trace.decided for n in numbers):
             continue
@@ -200,7 +214,7 @@ def run_case(name, case, tables):
     failures = []
     if lock_symbol >= len(lock):
         failures.append("never locked")
-    if len(checked) < case["symbols"] // 12:
+    if len(checked) < case.get("bytes", case["symbols"] // 12):
         failures.append(f"only {len(checked)} bytes after lock")
     if errors:
         failures.append(f"{len(errors)} wrong bytes after lock, first at symbol {errors[0]}")
@@ -210,6 +224,8 @@ def run_case(name, case, tables):
         failures.append("locked without a flip")
     if name == "acquire_slow" and [kind for _, kind in trace.flips] != SLOW_FLIPS:
         failures.append(f"flips {trace.flips}, not one index flip")
+    if name == "acquire_worst" and lock_symbol != WORST_LOCK:
+        failures.append(f"locked at symbol {lock_symbol}, not {WORST_LOCK}")
     return result, summary, failures
 
 

@@ -198,6 +198,15 @@ not have yet.
      - \-
      - \-
      - 28 of 30, 18 of 20
+   * - `acquisition-sweep-2 <acquisition-sweep-2.rst>`_
+     - b58e4f0 and the sweep options
+     - model and RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 768 of 768 starts within one pass, slowest 4,083
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
