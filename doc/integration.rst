@@ -11,6 +11,9 @@ in the interface document, and the plan gives the internal structure.
 We hand over two builds. The signed-off build is the frozen design. The ECO
 build is the same layout with bit_lock made active-low by a metal-only
 change, described at the end. Both have the same pads, outline and views.
+The GDS that ships is the ECO build's, because the board expects the
+active-low lock. The signed-off build stays as the reference that the ECO
+is held to.
 
 Supplies
 --------
