@@ -3,7 +3,7 @@ THREADS ?= 8
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 SIM_RUN = poppy sim
-EQUIV_RUN = eqcheck
+EQUIV_RUN = $(CURDIR)/tools/equiv_run.sh
 
 # EQUIVALENCE
 
@@ -45,7 +45,7 @@ $(EQUIV_DIR)/%/job.yaml: tools/equiv.yaml.in
 .PRECIOUS: $(EQUIV_DIR)/%/job.yaml
 
 equiv-%: $(EQUIV_DIR)/%/in/net.v $(EQUIV_DIR)/%/job.yaml
-	cd $(EQUIV_DIR)/$* && $(EQUIV_RUN) --config job.yaml
+	cd $(EQUIV_DIR)/$* && $(EQUIV_RUN) job.yaml
 
 equiv: equiv-synth
 	$(MAKE) --no-print-directory equiv-place
