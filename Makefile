@@ -205,9 +205,11 @@ picture: runs/layout.png
 
 # SIGN-OFF
 
-# The landing checks of the function: lock, design, the bench, coverage and mutants.
+# The landing checks of the function: lock, design, the bench, coverage and
+# mutants. They take longest in CI, so they get eight of its jobs.
+FUNCTION_JOBS ?= 8
 function:
-	signoff run signoff/sirsalis.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	signoff run signoff/sirsalis.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # The landing checks together, with one summary line.
 ci:
