@@ -248,3 +248,78 @@ and the listed weaknesses. The fixes came after RTL freeze.
      - The core is fixed at 363 rows, and the die area is a goal of the
        limits.
      - Sign-off's goals.
+
+After release 1.0
+-----------------
+
+These cases were found by reading release 1.0: its run records, the
+README's open items and weaknesses, the ECO patch and the slow-corner setup
+report of the release run. None of them changed the RTL or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The GDS that ships, the lock-polarity ECO's, was not checked against
+       the kit's whole deck: the set of general extra rules was stopped by
+       the memory limit while other runs shared the machine, and LU.c gave
+       no result in four hours on one core.
+     - Serious
+     - The extra rules run alone on the ECO's GDS through a sign-off
+       configuration of their own (signoff/sirsalis_eco_drc.toml), and a
+       set that cannot finish is run by the kit's deck with its own means
+       for large layouts.
+     - runs/extra-drc-2.rst, every set with its time, memory and markers.
+   * - 27
+     - In carrier_beyond the RTL ended with NCO_FREQ 16,822 and the model
+       with 20,783, for no known reason.
+     - Serious
+     - The bench ran the case from the taps that carrier_edge had adapted,
+       since a datapath reset keeps the memories, while the model starts
+       from the start taps. The bench now loads the start taps first. RTL
+       and model were both right.
+     - Bench run ``carrier`` compares NCO_FREQ and the 24 taps with the
+       model (runs/carrier-range.rst).
+   * - 28
+     - The stated acquisition time of one search pass, 4,080 symbols, was
+       missed by 2 of 64 model starts.
+     - Serious
+     - The time is stated as the design gives it over 768 starts: 4,086
+       symbol periods to the rise of bit_lock, with 1 of 832 starts over
+       both sweeps needing a second pass.
+     - runs/acquisition-sweep-2.rst; bench run ``acquire_odd`` runs the
+       slowest start (``acquire_worst``) against the stated time.
+   * - 29
+     - Clean CI took 32 and 33 minutes against 20, and the equivalence proof
+       once ran out of its 1,800 s budget under load.
+     - Minor
+     - The placed netlist is proved in two jobs through the synthesized
+       one, a job races an attempt at its full budget against short
+       attempts, the CI steps run side by side with their times, and the
+       function checks have eight jobs.
+     - A clean CI run of commit c992f5a, 6 minutes. A slow equivalence
+       search still costs about 1,700 s (README, weaknesses).
+   * - 30
+     - The ECO patch carried the diff tool's "Only in" line for a backup
+       file, and applied with fuzz.
+     - Minor
+     - The patch holds the change alone and applies without fuzz into a
+       copy, which replaces the sources only if every hunk applies.
+     - ``make eco`` from a clean checkout; the patch failed as it must on a
+       changed base.
+   * - 31
+     - The worst setup path (the remodulator's step to part_high, +0.743 ns
+       at the slow corner, 44 cell levels) passes a sg13g2_buf_1 that
+       drives 64 fF at 0.41 ns slew.
+     - Note
+     - None at 115 MHz, where the path meets timing. It is the first path
+       to rework for a faster grade, with the tap RAM read into the
+       equalizer lane next.
+     - Sign-off's slack check (release-1); listed in the README's
+       weaknesses.

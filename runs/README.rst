@@ -207,6 +207,24 @@ not have yet.
      - \-
      - \-
      - 768 of 768 starts within one pass, slowest 4,083
+   * - `extra-drc-2 <extra-drc-2.rst>`_
+     - e172d7c, ECO build
+     - kit's extra DRC rules on the GDS that ships
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 8 sets, 898 Pad.fR (noted); 2 sets unfinished
+     - \-
+   * - `release-2 <release-2.rst>`_
+     - 29b0cf1
+     - make signoff and both release runs
+     - +0.743
+     - 0
+     - +0.136
+     - \-
+     - 0 (main rules, density)
+     - 1.289 mm2 of cells, 52.2%; ECO 0 cells changed, 3 nets
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
