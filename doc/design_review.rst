@@ -315,11 +315,11 @@ report of the release run. None of them changed the RTL or the layout.
        changed base.
    * - 31
      - The worst setup path (the remodulator's step to part_high, +0.743 ns
-       at the slow corner, 44 cell levels) passes a sg13g2_buf_1 that
-       drives 64 fF at 0.41 ns slew.
+       at the slow corner, 41 cells between the flip-flops) passes a
+       sg13g2_buf_1 that drives 64 fF at 0.41 ns slew.
      - Note
      - None at 115 MHz, where the path meets timing. It is the first path
        to rework for a faster grade, with the tap RAM read into the
        equalizer lane next.
-     - Sign-off's slack check (release-1); listed in the README's
-       weaknesses.
+     - Sign-off's slack check and setup report (release-2); listed in the
+       README's weaknesses.
