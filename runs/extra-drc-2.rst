@@ -49,8 +49,23 @@ The 898 Pad.fR markers (522 on Metal2, 104 on TopMetal2 and 68 on each of
 Metal3, Metal4, Metal5 and TopMetal1) are the kit's bond pad against the
 kit's I/O cell, which sign-off notes and does not count. The flat run
 reports them in the top cell; every one lies within 143 um of the die
-edge, in the pad ring where the bond pads meet the I/O cells. No set gave
-a marker in our own layout, so nothing was changed.
+edge, in the pad ring where the bond pads meet the I/O cells. Each of the
+68 bond pads (bondpad_70x70) has 7 to 32 of them. By the I/O cell that the
+nearest bond pad sits on:
+
+==========================  ======  =========================  =========  ===
+I/O cell (count)            Metal2  Metal3 to TopMetal1, each  TopMetal2  All
+==========================  ======  =========================  =========  ===
+sg13g2_IOPadIn (26)         94      26                         30         228
+sg13g2_IOPadOut16mA (17)    110     17                         18         196
+sg13g2_IOPadTriOut16mA (1)  6       1                          1          11
+sg13g2_IOPadVdd (6)         127     6                          20         171
+sg13g2_IOPadVss (6)         25      6                          6          55
+sg13g2_IOPadIOVdd (6)       135     6                          23         182
+sg13g2_IOPadIOVss (6)       25      6                          6          55
+==========================  ======  =========================  =========  ===
+
+No set gave a marker in our own layout, so nothing was changed.
 
 Sets that did not finish
 ------------------------
