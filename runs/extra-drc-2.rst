@@ -70,11 +70,11 @@ No set gave a marker in our own layout, so nothing was changed.
 Sets that did not finish
 ------------------------
 
-Two sets had not finished when this record was written, at 12:40, after
-3 hours on one core each. Both are unchecked on the GDS that ships:
+Two sets had not finished when this record was written, at 14:05, after
+4.5 hours on one core each. Both are unchecked on the GDS that ships:
 
 ==========================  ==========  ===========  ======================
-Set                         Started     Peak memory  State at 12:40
+Set                         Started     Peak memory  State at 14:05
 ==========================  ==========  ===========  ======================
 181 general rules           09:37       6.3 GB       running, no result
 latch-up LU.c, LU.c1        09:37       3.9 GB       running, no result
@@ -111,10 +111,10 @@ of 3,071 by 11:33, among them the 29 steps of the Cont enlargement inside
 Act_connect (about a minute each). At line 1,993 it derives the N+ Activ
 that interacts with the abutted substrate ties (``ext_interacting``, a
 ``drc`` operation), which every latch-up rule needs. That one operation
-reported 34% of its work at 12:36, about 1% in two minutes, on one core
-although 4 threads were allowed, and at 9.5 GB. At that rate it alone
-ends after 14:30, and the rules come after it, so the deep run could not end
-before this record either. Two more runs, the general rules alone in deep
+reported 34% of its work at 12:36 and 74% at 14:04, about 1% in two
+minutes, on one core although 4 threads were allowed, and at a peak of
+9.5 GB. At that rate it alone ends near 15:00, and the rules come after
+it, so the deep run had not ended when this record was written either. Two more runs, the general rules alone in deep
 mode and in flat mode, were stopped at 10:55 and 10:22 to keep memory for
 the release run (the flat one had reached 17 GB in 20 minutes).
 
