@@ -12,3 +12,37 @@ check-utilization check-spares check-decap: $(FLOW)/fill.odb
 checks: check-utilization check-spares check-decap
 
 .PHONY: check-utilization check-spares check-decap checks
+
+# THE KIT'S EXTRA RULES IN TILES
+
+# The kit's deck for its extra rules runs a whole die as one job, and two
+# of sign-off's sets of them do not end within a working day on this die
+# (runs/extra-drc-3.rst). This runs the same deck, unchanged, on
+# overlapping clips of the GDS that ships, and counts each marker once.
+EXTRA_DRC_GDS ?= build/eco/gds/$(TOP).gds
+EXTRA_DRC_GRID ?= --columns 6 --rows 4 --margin 50
+EXTRA_DRC_JOBS ?= 8
+EXTRA_DRC_MODE ?= flat
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+extra-drc-tiles: $(EXTRA_DRC_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	@$(PYTHON_KLAYOUT) scripts/extra_drc_tiles.py --gds $< --top $(TOP) --out $(CHECK_LOGS)/extra_drc_tiles \
+	  $(EXTRA_DRC_GRID) --mode $(EXTRA_DRC_MODE) --jobs $(EXTRA_DRC_JOBS) > $(CHECK_LOGS)/$@.log 2>&1; status=$$?; \
+	  grep -E '^(tile|rule) |^  [0-9]+ touching |: (PASS|FAIL|PARTIAL)$$' $(CHECK_LOGS)/$@.log || tail -20 $(CHECK_LOGS)/$@.log; exit $$status
+
+# The same script must fail on a small layout that breaks Act.d twice, one
+# of the two in the overlap of its two tiles, and count two markers, in
+# both of the deck's modes.
+extra-drc-tiles-bad:
+	@mkdir -p $(CHECK_LOGS)/extra_drc_bad
+	@$(PYTHON_KLAYOUT) tests/extra_drc/bad_layout.py $(CHECK_LOGS)/extra_drc_bad/bad.gds
+	@for mode in flat deep; do \
+	  ! $(PYTHON_KLAYOUT) scripts/extra_drc_tiles.py --gds $(CHECK_LOGS)/extra_drc_bad/bad.gds --top bad_top --mode $$mode \
+	    --out $(CHECK_LOGS)/extra_drc_bad/$$mode --columns 2 --rows 1 --margin 20 --jobs 2 > $(CHECK_LOGS)/$@_$$mode.log 2>&1 || exit 1; \
+	  grep -q '^rule Act.d: 2 markers$$' $(CHECK_LOGS)/$@_$$mode.log || exit 1; \
+	  grep -E '^rule |^  [0-9]+ touching |: FAIL$$' $(CHECK_LOGS)/$@_$$mode.log; \
+	  echo "extra-drc-tiles, $$mode, on a layout with two Act.d markers: failed as it must, 2 markers counted: PASS"; \
+	done
+
+.PHONY: extra-drc-tiles extra-drc-tiles-bad
