@@ -20,29 +20,26 @@ checks: check-utilization check-spares check-decap
 # (runs/extra-drc-3.rst). This runs the same deck, unchanged, on
 # overlapping clips of the GDS that ships, and counts each marker once.
 EXTRA_DRC_GDS ?= build/eco/gds/$(TOP).gds
-EXTRA_DRC_GRID ?= --columns 6 --rows 4 --margin 50
+EXTRA_DRC_GRID ?= --columns 6 --rows 4 --margin 50 --whole sealring
 EXTRA_DRC_JOBS ?= 8
-EXTRA_DRC_MODE ?= flat
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 extra-drc-tiles: $(EXTRA_DRC_GDS)
 	@mkdir -p $(CHECK_LOGS)
 	@$(PYTHON_KLAYOUT) scripts/extra_drc_tiles.py --gds $< --top $(TOP) --out $(CHECK_LOGS)/extra_drc_tiles \
-	  $(EXTRA_DRC_GRID) --mode $(EXTRA_DRC_MODE) --jobs $(EXTRA_DRC_JOBS) > $(CHECK_LOGS)/$@.log 2>&1; status=$$?; \
+	  $(EXTRA_DRC_GRID) --jobs $(EXTRA_DRC_JOBS) > $(CHECK_LOGS)/$@.log 2>&1; status=$$?; \
 	  grep -E '^(tile|rule) |^  [0-9]+ touching |: (PASS|FAIL|PARTIAL)$$' $(CHECK_LOGS)/$@.log || tail -20 $(CHECK_LOGS)/$@.log; exit $$status
 
-# The same script must fail on a small layout that breaks Act.d twice, one
-# of the two in the overlap of its two tiles, and count two markers, in
-# both of the deck's modes.
+# The same script must fail on a small layout that breaks Act.d three
+# times, once in the overlap of its two tiles and once in a cell checked
+# whole.
 extra-drc-tiles-bad:
 	@mkdir -p $(CHECK_LOGS)/extra_drc_bad
 	@$(PYTHON_KLAYOUT) tests/extra_drc/bad_layout.py $(CHECK_LOGS)/extra_drc_bad/bad.gds
-	@for mode in flat deep; do \
-	  ! $(PYTHON_KLAYOUT) scripts/extra_drc_tiles.py --gds $(CHECK_LOGS)/extra_drc_bad/bad.gds --top bad_top --mode $$mode \
-	    --out $(CHECK_LOGS)/extra_drc_bad/$$mode --columns 2 --rows 1 --margin 20 --jobs 2 > $(CHECK_LOGS)/$@_$$mode.log 2>&1 || exit 1; \
-	  grep -q '^rule Act.d: 2 markers$$' $(CHECK_LOGS)/$@_$$mode.log || exit 1; \
-	  grep -E '^rule |^  [0-9]+ touching |: FAIL$$' $(CHECK_LOGS)/$@_$$mode.log; \
-	  echo "extra-drc-tiles, $$mode, on a layout with two Act.d markers: failed as it must, 2 markers counted: PASS"; \
-	done
+	@! $(PYTHON_KLAYOUT) scripts/extra_drc_tiles.py --gds $(CHECK_LOGS)/extra_drc_bad/bad.gds --top bad_top \
+	  --out $(CHECK_LOGS)/extra_drc_bad --columns 2 --rows 1 --margin 20 --whole frame --jobs 3 > $(CHECK_LOGS)/$@.log 2>&1
+	@grep -q '^rule Act.d: 4 markers (1 in cell-frame, 3 in tiles)$$' $(CHECK_LOGS)/$@.log
+	@grep -E '^rule |^  [0-9]+ touching |: FAIL$$' $(CHECK_LOGS)/$@.log
+	@echo "extra-drc-tiles on a layout with three Act.d markers: failed as it must, 3 in tiles and 1 in the whole frame: PASS"
 
 .PHONY: extra-drc-tiles extra-drc-tiles-bad

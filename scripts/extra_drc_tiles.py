@@ -1,7 +1,6 @@
 import argparse
 import concurrent.futures
 import os
-import re
 import shlex
 import signal
 import subprocess
@@ -40,10 +39,10 @@ def arguments():
     parser.add_argument("--margin", type=float, default=50.0, help="um")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--threads", type=int, default=1)
-    parser.add_argument("--mode", choices=["deep", "flat"], default="deep")
     parser.add_argument("--timeout", type=float, default=14400.0, help="seconds for each tile")
     parser.add_argument("--known", action="append", default=[], help="RULE=REASON: counted and printed, not failed")
     parser.add_argument("--switch", action="append", default=[], help="NAME=VALUE for the deck")
+    parser.add_argument("--whole", action="append", default=[], help="CELL: checked on its own, never grown into a tile")
     parser.add_argument("--tiles", default="", help="rRcC,...: these tiles only, a trial that cannot pass")
     return parser.parse_args()
 
@@ -55,6 +54,10 @@ def arguments():
 # holds the centre of its box, so one in the overlap of two tiles counts
 # once, and one made by a shape cut at a clip's edge lies in the margin and
 # is dropped. This holds while no rule reaches further than the margin.
+# Rings and holes inside a cell (guard rings of I/O cells and macros) must
+# not be cut, so a clip also takes whole every cell placed singly that
+# overlaps its core. Arrays (the fill) may be cut. A ring round the die,
+# such as the seal ring, is checked on its own.
 def cut(die, columns, rows, margin):
     tiles = []
     width = die.width() / columns
@@ -83,15 +86,40 @@ def write_tiles(options, tiles):
     die = top.dbbox()
     chosen = [name for name in options.tiles.split(",") if name]
     every = cut(die, options.columns, options.rows, options.margin)
+    whole = []
+    for name in options.whole:
+        cell = layout.cell(name)
+        if cell is None:
+            fail(f"no cell {name} in {options.gds}")
+        places = [parent.child_inst() for parent in cell.each_parent_inst() if parent.parent_cell_index() == top.cell_index()]
+        if len(places) != 1 or len(list(cell.each_parent_inst())) != 1:
+            fail(f"cell {name} is not placed exactly once in {options.top}")
+        whole.append({"name": f"cell-{name}", "core": None, "clip": places[0].dbbox(), "top": name,
+                      "trans": places[0].dcplx_trans, "index": cell.cell_index()})
+    every += whole
     unknown = set(chosen) - {tile["name"] for tile in every}
     if unknown:
         fail(f"no tiles {' '.join(sorted(unknown))} in a {options.columns} x {options.rows} grid")
     for tile in every:
+        if tile["core"] is None:
+            continue
+        for instance in top.each_overlapping_inst(tile["core"].to_itype(layout.dbu)):
+            if instance.cell.name not in options.whole and not instance.is_regular_array():
+                tile["clip"] += instance.dbbox()
+        tile["clip"] &= die
+    for tile in every:
         if chosen and tile["name"] not in chosen:
+            continue
+        tile["gds"] = os.path.join(options.out, tile["name"] + ".gds")
+        if tile["core"] is None:
+            save = db.SaveLayoutOptions()
+            save.format = "GDS2"
+            save.select_cell(tile["index"])
+            layout.write(tile["gds"], save)
+            tiles.append(tile)
             continue
         clipped = layout.clip(top.cell_index(), tile["clip"])
         tile["top"] = layout.cell(clipped).name
-        tile["gds"] = os.path.join(options.out, tile["name"] + ".gds")
         save = db.SaveLayoutOptions()
         save.format = "GDS2"
         save.select_cell(clipped)
@@ -118,7 +146,7 @@ def end_jobs(number, frame):
 def run_tile(options, tile):
     stem = os.path.join(options.out, tile["name"])
     switches = {"input": tile["gds"], "topcell": tile["top"], "report": stem + ".lyrdb",
-                "log": stem + ".log", "run_mode": options.mode, "threads": str(options.threads),
+                "log": stem + ".log", "run_mode": "flat", "threads": str(options.threads),
                 "no_recommended": "false"}
     switches.update(pairs(options.switch, "switch"))
     command = ["klayout", "-b", "-r", options.deck]
@@ -171,22 +199,17 @@ def value_parts(value):
     return None
 
 
-def placements(database, cell, top):
-    references = list(cell.each_reference())
-    if not references:
-        if cell.name() != top:
-            fail(f"report cell {cell.name()} has no place in {top}")
-        return [db.DCplxTrans()]
-    found = []
-    for reference in references:
-        parent = database.cell_by_id(reference.parent_cell_id)
-        for outer in placements(database, parent, top):
-            found.append(outer * reference.trans)
-    return found
+# A deep run reports a marker once in its cell with one sample placement,
+# not every one, so the deck runs flat and every marker is in the top cell.
+def check_flat(cell, top):
+    if cell.name() != top or list(cell.each_reference()):
+        fail(f"a marker in cell {cell.name()}, not in the top cell {top}")
 
 
 def in_core(tile, point):
     core = tile["core"]
+    if core is None:
+        return True
     inside_x = core.left <= point.x and (point.x < core.right or (tile["last_column"] and point.x <= core.right))
     inside_y = core.bottom <= point.y and (point.y < core.top or (tile["last_row"] and point.y <= core.top))
     return inside_x and inside_y
@@ -199,12 +222,11 @@ def read_markers(tile):
     database = rdb.ReportDatabase("")
     database.load(report)
     markers = []
-    cache = {}
     for item in database.each_item():
         category = database.category_by_id(item.category_id()).name()
         cell = database.cell_by_id(item.cell_id())
-        if cell.rdb_id() not in cache:
-            cache[cell.rdb_id()] = placements(database, cell, tile["top"])
+        check_flat(cell, tile["top"])
+        place = tile.get("trans", db.DCplxTrans())
         values = [value_parts(value) for value in item.each_value()]
         if not values or any(parts is None for parts in values):
             fail(f"tile {tile['name']}: a {category} marker with a value that has no place")
@@ -212,10 +234,9 @@ def read_markers(tile):
         box = db.DBox()
         for part in parts:
             box += part
-        for trans in cache[cell.rdb_id()]:
-            placed = trans * box
-            if in_core(tile, placed.center()):
-                markers.append((category, re.sub(r"\$\d+$", "", cell.name()), placed, [trans * part for part in parts]))
+        placed = place * box
+        if in_core(tile, placed.center()):
+            markers.append((category, placed, [place * part for part in parts]))
     return markers
 
 
@@ -255,7 +276,8 @@ def main():
     tiles = []
     die = write_tiles(options, tiles)
     print(f"extra-drc-tiles: {options.gds} ({options.top}, {die.width():.1f} x {die.height():.1f} um) "
-          f"in {options.columns} x {options.rows} tiles, margin {options.margin} um, mode {options.mode}, "
+          f"in {options.columns} x {options.rows} tiles, margin {options.margin} um, "
+          f"whole cells: {' '.join(options.whole) or 'none'}, flat, "
           f"{options.threads} thread(s) each, {options.jobs} at a time")
     print(f"deck: {options.deck}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
@@ -264,13 +286,13 @@ def main():
     counts = {}
     listed = []
     for tile in done:
-        print(f"tile {tile['name']}: core {tile['core']}, clip {tile['clip']}, exit {tile['status']}, "
-              f"{tile['seconds']:.0f} s, peak {tile['peak_gb']:.1f} GB")
+        where = f"core {tile['core']}, clip {tile['clip']}" if tile["core"] else f"whole, at {tile['clip']}"
+        print(f"tile {tile['name']}: {where}, exit {tile['status']}, {tile['seconds']:.0f} s, peak {tile['peak_gb']:.1f} GB")
         if tile["status"] != 0:
             broken.append(tile["name"])
             continue
-        for category, cell, box, parts in read_markers(tile):
-            listed.append((category, cell, box, parts, tile["name"]))
+        for category, box, parts in read_markers(tile):
+            listed.append((category, box, parts, tile["name"]))
     print(f"command of the last tile: {done[-1]['command']}")
     if broken:
         fail(f"tiles {' '.join(broken)} did not finish")
@@ -279,17 +301,22 @@ def main():
         layout.read(options.gds)
         top = layout.cell(options.top)
     by_owner = {}
+    sources = {}
     lines = []
-    for category, cell, box, parts, name in listed:
+    for category, box, parts, name in listed:
         counts[category] = counts.get(category, 0) + 1
+        source = name if name.startswith("cell-") else "tiles"
+        sources.setdefault(category, {})
+        sources[category][source] = sources[category].get(source, 0) + 1
         owner = " | ".join(owners(layout, top, part) for part in parts)
         by_owner.setdefault(category, {})
         by_owner[category][owner] = by_owner[category].get(owner, 0) + 1
-        lines.append(f"  {category} reported in {cell}, touching {owner}, at {box} (tile {name})")
+        lines.append(f"  {category} touching {owner}, at {box} (tile {name})")
     unknown = 0
     for category in sorted(counts):
         note = f" (known: {known[category]})" if category in known else ""
-        print(f"rule {category}: {counts[category]} markers{note}")
+        split = ", ".join(f"{count} in {source}" for source, count in sorted(sources[category].items()))
+        print(f"rule {category}: {counts[category]} markers ({split}){note}")
         for owner, count in sorted(by_owner[category].items()):
             print(f"  {count} touching {owner}")
         if category not in known:
@@ -299,7 +326,7 @@ def main():
     if unknown:
         fail(f"{unknown} markers")
     if options.tiles:
-        print(f"extra-drc-tiles: {len(done)} of {options.columns * options.rows} tiles: PARTIAL")
+        print(f"extra-drc-tiles: {len(done)} of {options.columns * options.rows + len(options.whole)} tiles: PARTIAL")
         sys.exit(2)
     print(f"extra-drc-tiles: {len(done)} tiles, {sum(counts.values())} markers of known rules, none else: PASS")
 
