@@ -266,6 +266,22 @@ The signed-off build comes from the frozen RTL through ``make gds``. It
 passed the whole sign-off and its release run in release-1, the run
 record of release 1.0.
 
+Design rules
+------------
+
+Both GDS files pass the kit's main and density DRC rules in sign-off. The
+kit's bond pad on its I/O cell breaks the recommended rule Pad.fR, which
+sign-off notes. The kit's extra rules were run on the ECO's GDS in
+overlapping tiles (runs/extra-drc-3.rst), and they find two recommended
+pad rules broken, both inside the kit's cells:
+
+* Pad.kR. Each bond pad holds 144 TopVia2 cuts under its opening.
+* Pad.d1R. The bond pad's opening lies 8.14 um from the Activ of the I/O
+  cell that it abuts, where 11.2 um is recommended.
+
+Both concern the stress of wire bonding on what lies under and beside
+the pad, so the assembly house should be told of them.
+
 Lock-polarity ECO
 -----------------
 

@@ -225,6 +225,15 @@ not have yet.
      - \-
      - 0 (main rules, density)
      - 1.289 mm2 of cells, 52.2%; ECO 0 cells changed, 3 nets
+   * - `extra-drc-3 <extra-drc-3.rst>`_
+     - e172d7c, ECO build; script 600cbff
+     - kit's extra DRC rules in tiles
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,792 Pad.kR, 114 Pad.d1R, all in kit cells; sign-off's 2 sets unfinished
+     - \-
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
