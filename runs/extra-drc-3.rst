@@ -16,7 +16,10 @@ was started first at 14:34 on a quiet machine::
    signoff run signoff/sirsalis_eco_drc.toml --only drc --out build/signoff/eco_extra_drc3
 
 Sign-off held the GDS to the ECO's database for 6 minutes and started its
-sets at 14:40. Times and memory are from each set's own log:
+sets at 14:40. From 14:44 on, the tiled runs described below shared the
+machine with it, up to nine KLayout jobs at a time. The machine's used
+memory stayed below 38 of its 47 GB, and the kernel ended no job. Times
+and memory are from each set's own log:
 
 ======================  ==========  ========  ========  ========================
 Set                     Started     Time      Memory    Markers
