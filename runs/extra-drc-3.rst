@@ -32,8 +32,8 @@ fill, metal and slots   15:03       657 s     4.2 GB    0
 main rules, wells       15:14       595 s     2.6 GB    0
 main rules, front end   15:18       629 s     3.7 GB    0
 main rules, back end    15:24       772 s     3.1 GB    898 Pad.fR (noted)
-181 general rules       14:40       \-        4.8 GB    running at 18:47
-latch-up LU.c, LU.c1    14:40       \-        3.1 GB    running at 18:47
+181 general rules       14:40       \-        4.8 GB    running at 19:50
+latch-up LU.c, LU.c1    14:40       \-        3.1 GB    running at 19:50
 ======================  ==========  ========  ========  ========================
 
 The eight sets that ended gave the figures of extra-drc-2 again. The
@@ -173,7 +173,7 @@ What the tiles do not see
 What stays open
 ---------------
 
-At 18:47 sign-off's two sets had run for 4 hours 7 minutes without a
+At 19:50 sign-off's two sets had run for 5 hours 10 minutes without a
 result. Sign-off's check of the extra rules does not end on this die
 within a session, so it stays open in signoff/pending under
 ``sirsalis_eco_drc:drc`` as a fault of the tool, and ``make
