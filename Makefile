@@ -1,13 +1,32 @@
 SHELL = /bin/bash
 TOP = sirsalis_chip
-FLOW = build/flow
+
+# SPEED GRADES
+
+# The released 115 MHz grade is the default and builds in build/ itself.
+# Another grade builds in a tree of its own, from its own design file, core
+# period and sign-off configurations, as in make place GRADE=130.
+GRADE ?= 115
+ifeq ($(GRADE),115)
+BUILD = build
+LEVEL = sirsalis
+DESIGN = design.json
+else
+BUILD = build/grade_$(GRADE)
+LEVEL = sirsalis_$(GRADE)
+DESIGN = design_$(GRADE).json
+endif
+GRADES = 115 130
+export GRADE BUILD
+
+FLOW = $(BUILD)/flow
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 STDCELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB = $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SRAM_LIBS = $(foreach macro,2P_256x32 1P_256x48 1P_512x64 1P_512x32 1P_256x16,$(SRAM_DIR)/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES = $(wildcard constraints/*.sdc)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC_FILES = constraints/grade_$(GRADE).sdc constraints/common.sdc constraints/func.sdc constraints/bist.sdc constraints/scan.sdc
 comma = ,
 space = $(empty) $(empty)
 
@@ -36,24 +55,26 @@ FORCE:
 
 # SYNTHESIS
 
-build/synth/sources.txt: design.json
-	@mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("design.json")); print("top", d["top"]); [print("include", i) for i in d["inc"]]; [print("file", f) for f in d["files"]]' > $@
+SYNTH = $(BUILD)/synth
 
-build/synth/synth.sum: build/synth/sources.txt $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+$(SYNTH)/sources.txt: $(DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json; d = json.load(open("$(DESIGN)")); print("top", d["top"]); [print("include", i) for i in d["inc"]]; [print("file", f) for f in d["files"]]' > $@
+
+$(SYNTH)/synth.sum: $(SYNTH)/sources.txt $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
-build/synth/$(TOP).v: build/synth/synth.sum
-	$(SYNTH_RUN) build/synth/sources.txt $@ $(MAC_LANES) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
-	@grep -E 'FLOW-040' build/synth/synth.log
+$(SYNTH)/$(TOP).v: $(SYNTH)/synth.sum
+	$(SYNTH_RUN) $(SYNTH)/sources.txt $@ $(MAC_LANES) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(SYNTH)/synth.log
 	@touch $@
 
-synth: build/synth/$(TOP).v
+synth: $(SYNTH)/$(TOP).v
 
 # LAYOUT STAGES
 
 # A stage reads the database of the stage named as its second argument.
-STAGE_INPUTS_floorplan = build/synth/$(TOP).v $(SDC_FILES)
+STAGE_INPUTS_floorplan = $(SYNTH)/$(TOP).v $(SDC_FILES)
 STAGE_INPUTS_place = $(SDC_FILES)
 STAGE_INPUTS_detail_place = $(SDC_FILES)
 
@@ -76,6 +97,7 @@ $(eval $(call layout_stage,detail_place,spares))
 
 STAGE_INPUTS_cts = $(SDC_FILES)
 STAGE_INPUTS_route = $(SDC_FILES)
+STAGE_INPUTS_global_route = $(SDC_FILES) flow/route.tcl
 STAGE_INPUTS_hold_eco = $(SDC_FILES)
 $(eval $(call layout_stage,cts,detail_place))
 
@@ -83,6 +105,9 @@ $(eval $(call layout_stage,cts,detail_place))
 $(eval $(call layout_stage,decap,cts))
 $(FLOW)/decap.odb: export DECAP_FROM = cts
 $(eval $(call layout_stage,route,decap))
+
+# The route stage up to its repair on the global routes, for timing studies.
+$(eval $(call layout_stage,global_route,decap))
 $(eval $(call layout_stage,hold_eco,route))
 $(eval $(call layout_stage,fill,hold_eco))
 
@@ -90,6 +115,7 @@ floorplan: $(FLOW)/macros.odb $(FLOW)/pdn.odb
 place: $(FLOW)/detail_place.odb
 cts: $(FLOW)/cts.odb
 decap: $(FLOW)/decap.odb
+global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 
 # GDS
@@ -99,7 +125,7 @@ route: $(FLOW)/route.odb
 # only the top metals: its Activ and poly step does not finish on a die of
 # this size, and its metal fill leaves the logic under the density limit.
 # Our own tiled fill does Activ, GatPoly and Metal1 to Metal5.
-GDS = build/gds
+GDS = $(BUILD)/gds
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
@@ -169,8 +195,8 @@ views: $(VIEW_CORNERS:%=$(1)/$(TOP)_%.lib) $(1)/$(TOP).gds
 endef
 
 # The signed-off build, and the ECO build from its own database and GDS.
-$(eval $(call view_set,build/views,$(FLOW)/fill.odb,$(GDS)/$(TOP).gds))
-$(eval $(call view_set,build/views_eco,build/eco/flow/eco.odb,build/eco/gds/$(TOP).gds))
+$(eval $(call view_set,$(BUILD)/views,$(FLOW)/fill.odb,$(GDS)/$(TOP).gds))
+$(eval $(call view_set,$(BUILD)/views_eco,$(BUILD)/eco/flow/eco.odb,$(BUILD)/eco/gds/$(TOP).gds))
 
 # The pad list is read from the signed-off layout, checked against the
 # floorplan's pad order and written to doc/pads.rst, which is committed.
@@ -185,7 +211,7 @@ floorplan-check: $(FLOW)/detail_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
 early: $(FLOW)/detail_place.odb
-	signoff run signoff/sirsalis.toml --early $(FLOW)/detail_place.def
+	signoff run signoff/$(LEVEL).toml --early $(FLOW)/detail_place.def
 
 # Placed timing of the functional and BIST modes at the slow corner.
 $(FLOW)/timing_%.rpt: $(FLOW)/detail_place.odb flow/report_placed.tcl constraints/%.sdc constraints/common.sdc
@@ -201,15 +227,16 @@ runs/layout.png: $(FLOW)/detail_place.odb scripts/picture.tcl
 
 picture: runs/layout.png
 
-.PHONY: all synth floorplan place cts decap route gds timing floorplan-check early picture
+.PHONY: all synth floorplan place cts decap global-route route gds timing floorplan-check early picture
 
 # SIGN-OFF
 
 # The landing checks of the function: lock, design, the bench, coverage and
 # mutants. They take longest in CI, so they get eight of its jobs.
 FUNCTION_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/sirsalis.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
+	signoff run signoff/$(LEVEL).toml --only $(FUNCTION_CHECKS) --out build/signoff/function_$(LEVEL) -j $(FUNCTION_JOBS)
 
 # The landing checks together, with one summary line.
 ci:
@@ -217,20 +244,34 @@ ci:
 
 # WHOLE SIGN-OFF
 
-# The chip is rebuilt to GDS, then the sign-off command and the project's
-# own checks all run, and then the ECO build and its sign-off. The target
-# fails if any of them failed. Pass SIGNOFF_FLAGS=--record to renew
+# A grade is rebuilt to GDS, then the sign-off command and the project's own
+# checks all run, and then the ECO build and its sign-off. The target fails
+# if any of them failed. Pass SIGNOFF_FLAGS=--record to renew
 # runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = gate checks eco-signoff
 
-signoff: gds
+grade-signoff: gds
 	@status=0; \
-	signoff run signoff/sirsalis.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory -k $$target || status=1; done; \
 	exit $$status
 
-.PHONY: signoff
+# Every grade, each in its own tree. A grade's two sign-off runs follow one
+# another, so at most two run at a time, which the machine's memory allows.
+# With --record the grades run one after another, since both renew
+# runs/signoff.csv.
+signoff:
+	@mkdir -p build; status=0; pids=""; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade grade-signoff > build/signoff_$$grade.log 2>&1 & \
+	  $(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$! || status=1,pids="$$pids $$!"); \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "grade $$grade:"; grep -E '^SIGNOFF |: (PASS|FAIL)' build/signoff_$$grade.log; done; \
+	exit $$status
+
+.PHONY: grade-signoff signoff
 
 # STIMULUS
 

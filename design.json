@@ -103,6 +103,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/grade_115.sdc",
       "constraints/func.sdc"
     ]
   },

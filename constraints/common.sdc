@@ -62,7 +62,7 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_miso]
 # a synchronizer and opens the MISO pad through gates, so it is treated as an
 # asynchronous input. Its bound is far inside the 50 ns that the host leaves
 # before the first spi_sclk edge.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers]
 # The MISO pad drives while spi_cs_n is low. The path to its enable is
 # bounded at 5 ns, and the pad's own enable and release into 5 pF take at
 # most 3.8 ns at the slow corner, so MISO follows either edge of spi_cs_n
@@ -74,9 +74,11 @@ set_false_path -hold -from [get_ports spi_cs_n]
 
 # TEST AND STATUS PORTS
 
-set_input_delay -clock core_clk -max 4.35 [get_ports {scan_en scan_in[*]}]
+# Half the core period, rounded up to 10 ps.
+set test_port_delay [expr {ceil($core_period * 50.0) / 100.0}]
+set_input_delay -clock core_clk -max $test_port_delay [get_ports {scan_en scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 4.35 [get_ports {scan_out[*] bist_done bist_fail}]
+set_output_delay -clock core_clk -max $test_port_delay [get_ports {scan_out[*] bist_done bist_fail}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 
 # bist_done and bist_fail are static once set and are read by the tester long
@@ -91,24 +93,24 @@ set_multicycle_path -hold 3 -to [get_ports {bist_done bist_fail}]
 
 # The sample FIFO passes Gray pointers and held data through two-flop
 # synchronizers, so only the wire delay up to the first stage is bounded.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # Hold across the FIFO has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # The read pointer and the datapath reset enter the sample domain through synchronizers.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # Hold across the read pointer has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # SPI words cross by a toggle handshake through two-flop synchronizers.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # Hold across the SPI handshake has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # The read word and the returned toggle are held stable while the shifter reads them.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 # Hold across the SPI handshake has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
 # rst_n asserts every domain at once and is released through a synchronizer
 # in each domain, so its pad path is only bounded.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The release of rst_n is synchronized, so it has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,4 +1,4 @@
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Mission mode with the memory test idle.
 set_case_analysis 0 [get_ports test_mode]

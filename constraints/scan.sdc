@@ -40,6 +40,6 @@ set_output_delay -clock core_clk -min 0.0 $data_outputs
 
 # rst_n drives every asynchronous reset directly in test mode and is
 # changed by the tester only while the clock is stopped.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The tester holds rst_n still around every clock edge, so hold is not checked.
 set_false_path -hold -from [get_ports rst_n]

@@ -3,7 +3,7 @@
 # The frozen sources stay as they are. The patch applies to a copy of the
 # RTL, bench and documents, and the change itself is wired from a spare
 # inverter into the signed-off routed database.
-ECO = build/eco
+ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_FLOW = $(ECO)/flow
 ECO_START ?= $(FLOW)/fill.odb
@@ -16,13 +16,14 @@ ECO_SIGNED_GDS ?= $(GDS)/$(TOP).gds
 # only when every hunk applied.
 ECO_PATCH_FLAGS = --fuzz=0 --forward --batch --no-backup-if-mismatch
 
-$(ECO)/src.sum: eco/bit_lock.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard doc/*.rst) FORCE
+$(ECO)/src.sum: eco/bit_lock.patch $(DESIGN) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard doc/*.rst) FORCE
 	$(stamp)
 
 $(ECO_SRC)/design.json: $(ECO)/src.sum
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
-	cp -r design.json rtl tb doc $(ECO_SRC).new/
+	cp $(DESIGN) $(ECO_SRC).new/design.json
+	cp -r rtl tb doc $(ECO_SRC).new/
 	patch -d $(ECO_SRC).new -p1 $(ECO_PATCH_FLAGS) --dry-run < eco/bit_lock.patch
 	patch -d $(ECO_SRC).new -p1 $(ECO_PATCH_FLAGS) < eco/bit_lock.patch
 	mv $(ECO_SRC).new $(ECO_SRC)
@@ -125,7 +126,7 @@ eco-gate: $(ECO_FLOW)/final.v $(ECO_SRC)/design.json
 # fails if any of them failed.
 eco-signoff: eco eco-gds $(ECO_SIGNED_GDS)
 	@status=0; \
-	signoff run signoff/sirsalis_eco.toml --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL)_eco.toml --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	for target in eco-xor eco-xor-broken eco-checks eco-gate; do $(MAKE) --no-print-directory -k $$target || status=1; done; \
 	exit $$status
 

@@ -5,7 +5,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_db $::env(ECO_START)
 source $platform/setRC.tcl
 
-set eco_out build/eco/flow
+set eco_out $build/eco/flow
 file mkdir $eco_out
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -32,6 +32,10 @@ global_route -end_incremental
 # Detailed routing is not worth its time where the global routes still miss.
 estimate_parasitics -global_routing
 set worst [report_scenes "global repair"]
+write_db $out/global_route.odb
+if {[info exists route_until] && $route_until eq "global"} {
+  return
+}
 if {$worst < $global_route_least_slack} {
   error [format "worst slack on the global routes is %.3f ns, under the limit of %.3f ns" $worst $global_route_least_slack]
 }

@@ -1,11 +1,24 @@
 # DESIGN
 
 set top sirsalis_chip
-set netlist build/synth/sirsalis_chip.v
+
+# The speed grade gives the core period and the build tree. The released
+# 115 MHz grade builds in build/ itself, and every other grade in a tree of
+# its own below it.
+set grade 115
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+set build build
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+source constraints/grade_$grade.sdc
+set netlist $build/synth/sirsalis_chip.v
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 }
-set out build/flow
+set out $build/flow
 file mkdir $out
 
 # KIT

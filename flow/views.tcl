@@ -36,7 +36,7 @@ foreach mode $modes {
 }
 set_mode func
 
-set views build/views
+set views $build/views
 if {[info exists ::env(VIEW_DIR)]} {
   set views $::env(VIEW_DIR)
 }

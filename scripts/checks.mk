@@ -1,8 +1,8 @@
 # LAYOUT CHECKS
 
 # Each check reads the routed DEF, or the layout that CHECK_DEF names, and
-# prints one summary line. Its full log stays in build/checks.
-CHECK_LOGS = build/checks
+# prints one summary line. Its full log stays in the grade's checks folder.
+CHECK_LOGS = $(BUILD)/checks
 
 check-utilization check-spares check-decap: $(FLOW)/fill.odb
 	@mkdir -p $(CHECK_LOGS)
@@ -13,13 +13,27 @@ checks: check-utilization check-spares check-decap
 
 .PHONY: check-utilization check-spares check-decap checks
 
+# SAME LAYOUT
+
+# Every layer of a GDS against a reference, such as a release's GDS kept
+# outside the tree: make same-gds REFERENCE_GDS=FILE [CANDIDATE_GDS=FILE].
+CANDIDATE_GDS ?= $(GDS)/$(TOP).gds
+
+same-gds: $(CANDIDATE_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	@test -n "$(REFERENCE_GDS)" || { echo "same-gds: no REFERENCE_GDS given: FAIL"; exit 1; }
+	@klayout -zz -r scripts/xor_front.py -rd every=1 -rd reference=$(REFERENCE_GDS) -rd candidate=$(CANDIDATE_GDS) \
+	  > $(CHECK_LOGS)/same-gds.log 2>&1; status=$$?; tail -1 $(CHECK_LOGS)/same-gds.log; exit $$status
+
+.PHONY: same-gds
+
 # THE KIT'S EXTRA RULES IN TILES
 
 # The kit's deck for its extra rules runs a whole die as one job, and two
 # of sign-off's sets of them do not end within a working day on this die
 # (runs/extra-drc-3.rst). This runs the same deck, unchanged, on
 # overlapping clips of the GDS that ships, and counts each marker once.
-EXTRA_DRC_GDS ?= build/eco/gds/$(TOP).gds
+EXTRA_DRC_GDS ?= $(BUILD)/eco/gds/$(TOP).gds
 EXTRA_DRC_GRID ?= --columns 6 --rows 4 --margin 50 --whole sealring
 EXTRA_DRC_JOBS ?= 8
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)

@@ -32,15 +32,20 @@ placed_checks() {
 }
 
 # EVERY STEP SIDE BY SIDE
-# The function checks take longest, so they start first. The unit tests and
-# the lane runs share the cores with placement and the proofs.
+# The function checks take longest, so they start first. The unit tests,
+# the lane runs and the 130 MHz grade's bench share the cores with placement
+# and the proofs.
 rm -f build/ci/*.result
 step function make function &
 placed_checks &
-{ step unit make unit; step lanes make -j 4 lanes; } &
+{
+    step unit make unit
+    step lanes make -j 4 lanes
+    step function-130 make function GRADE=130 FUNCTION_CHECKS=lock,design,bench FUNCTION_JOBS=4
+} &
 wait
 
-steps="unit lanes function flow equiv early floorplan-check"
+steps="unit lanes function function-130 flow equiv early floorplan-check"
 passed=0
 failed=0
 for name in $steps; do

@@ -9,6 +9,8 @@ reference_file = globals().get("reference", "")
 candidate_file = globals().get("candidate", "")
 layer_file = globals().get("layers", os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp"))
 threads = int(globals().get("threads", "4"))
+every_layer = globals().get("every", "0") == "1"
+scope = "of every layer" if every_layer else "through Contact"
 
 
 def fail(message):
@@ -22,7 +24,8 @@ start = time.time()
 
 # Every layer of the kit's layer table is compared but the metals, the vias
 # and the top metals, with all their datatypes (drawing, pin, text, fill).
-# Layers that the table does not name are compared too.
+# Layers that the table does not name are compared too, and with every=1
+# the metals, vias and top metals as well.
 back_end_name = re.compile(r"^(Metal\d|Via\d|TopMetal\d|TopVia\d)$")
 if not os.path.isfile(layer_file):
     fail(f"no layer table at {layer_file}")
@@ -68,14 +71,14 @@ def front_layers(layout):
     layers = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.layer not in back_end_numbers:
+        if every_layer or info.layer not in back_end_numbers:
             layers[(info.layer, info.datatype)] = index
     return layers
 
 
 reference_layers = front_layers(reference)
 candidate_layers = front_layers(candidate)
-print(f"xor: {len(reference_layers)} and {len(candidate_layers)} layers through Contact in {reference_file} and {candidate_file} ({time.time() - start:.0f} s)")
+print(f"xor: {len(reference_layers)} and {len(candidate_layers)} layers {scope} in {reference_file} and {candidate_file} ({time.time() - start:.0f} s)")
 
 # XOR
 
@@ -108,5 +111,5 @@ for name, key in required.items():
 if faults:
     for fault in faults:
         print(f"xor: {fault}")
-    fail(f"{len(faults)} of {len(set(reference_layers) | set(candidate_layers))} layers through Contact differ")
-print(f"xor: {len(reference_layers)} layers through Contact identical in {time.time() - start:.0f} s: PASS")
+    fail(f"{len(faults)} of {len(set(reference_layers) | set(candidate_layers))} layers {scope} differ")
+print(f"xor: {len(reference_layers)} layers {scope} identical in {time.time() - start:.0f} s: PASS")

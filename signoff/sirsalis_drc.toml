@@ -1,4 +1,4 @@
-include = ["signoff/sirsalis.limits.toml", "signoff/sirsalis_common.toml"]
+include = ["signoff/sirsalis.limits.toml", "signoff/sirsalis_common.toml", "signoff/sirsalis_modes.toml"]
 design = "design.json"
 patience = 20
 

@@ -7,9 +7,9 @@
 # by script, and must fail.
 GATE_SIM = tools/sim_gate.sh
 GATE_SEED ?= 1
-GATE_DIR = build/gate
-NETLIST ?= build/flow/final.v
-STITCH_LOG ?= build/flow/scan_stitch.log
+GATE_DIR = $(BUILD)/gate
+NETLIST ?= $(FLOW)/final.v
+STITCH_LOG ?= $(FLOW)/scan_stitch.log
 GATE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GATE_MODELS = $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \

@@ -1,0 +1,16 @@
+# MODES
+
+# The 130 MHz grade. Each mode reads the grade's core period first, and
+# the mode's own constraints take it from there.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_130.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/grade_130.sdc", "constraints/bist.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/grade_130.sdc", "constraints/scan.sdc"]
