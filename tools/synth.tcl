@@ -61,6 +61,13 @@ link_design $top
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1}]
 
+# The speed grade's file sets the core period that the mode files read. It
+# is sourced, since read_sdc keeps no variable from one file to the next.
+set grade 115
+if {[info exists env(GRADE)]} {
+  set grade $env(GRADE)
+}
+source constraints/grade_$grade.sdc
 read_sdc -read_dir constraints constraints/func.sdc
 
 # The stages and the word-level design as read are the reference and the

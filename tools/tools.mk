@@ -19,22 +19,22 @@ EQUIV_RUN = $(CURDIR)/tools/equiv_run.sh
 # and a constant on scan_en would not pass through its pad. eqcheck refuses
 # inputs in its working folder and paths through links, so each job runs in
 # the real build folder with its inputs one folder down.
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(realpath build)$(BUILD:build%=%)/equiv
 EQUIV_LIBS = $(STDCELL_LIB), $(IO_LIB), $(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))
 EQUIV_GOLDEN_synth = words.v
 EQUIV_KEYS_synth = "coarse_cells: words" "hints: ['in/stages']"
 EQUIV_GOLDEN_place = synth.v
 
-$(EQUIV_DIR)/synth/in/net.v: build/synth/$(TOP).v tools/equiv_netlist.py
+$(EQUIV_DIR)/synth/in/net.v: $(SYNTH)/$(TOP).v tools/equiv_netlist.py
 	mkdir -p $(@D)
 	python3 tools/equiv_netlist.py $< $@ --tie-pads scan_out
-	cp build/synth/words.v $(@D)/words.v
+	cp $(SYNTH)/words.v $(@D)/words.v
 	rm -rf $(@D)/stages
-	cp -r build/synth/stages $(@D)/stages
+	cp -r $(SYNTH)/stages $(@D)/stages
 
-$(EQUIV_DIR)/place/in/net.v: build/flow/detail_place.odb $(EQUIV_DIR)/synth/in/net.v tools/equiv_netlist.py
+$(EQUIV_DIR)/place/in/net.v: $(FLOW)/detail_place.odb $(EQUIV_DIR)/synth/in/net.v tools/equiv_netlist.py
 	mkdir -p $(@D)
-	python3 tools/equiv_netlist.py build/flow/detail_place.v $@ --tie-pads scan_out --tie-low "sg13g2_sdf.*/SCE"
+	python3 tools/equiv_netlist.py $(FLOW)/detail_place.v $@ --tie-pads scan_out --tie-low "sg13g2_sdf.*/SCE"
 	cp $(EQUIV_DIR)/synth/in/net.v $(@D)/synth.v
 
 $(EQUIV_DIR)/%/job.yaml: tools/equiv.yaml.in
