@@ -227,7 +227,23 @@ runs/layout.png: $(FLOW)/detail_place.odb scripts/picture.tcl
 
 picture: runs/layout.png
 
-.PHONY: all synth floorplan place cts decap global-route route gds timing floorplan-check early picture
+# TIMING STUDY
+
+# Setup paths by class (macro reads and inputs, ports, logic by unit) and
+# hold by mode on a stage's database, with the global routes made again,
+# and a picture of the layout at that stage.
+STUDY_STAGE ?= global_route
+
+$(FLOW)/timing_classes_$(STUDY_STAGE).rpt: $(FLOW)/$(STUDY_STAGE).odb flow/timing_classes.tcl
+	STAGE=$(STUDY_STAGE) $(PNR_RUN) flow/timing_classes.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -E '^(classes|hold) ' $@
+
+runs/grade-$(GRADE)-$(subst _,-,$(STUDY_STAGE)).png: $(FLOW)/timing_classes_$(STUDY_STAGE).rpt scripts/picture.tcl
+	PICTURE_DEF=$(FLOW)/$(STUDY_STAGE).def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl > $(FLOW)/picture_$(STUDY_STAGE).log 2>&1
+
+study: runs/grade-$(GRADE)-$(subst _,-,$(STUDY_STAGE)).png
+
+.PHONY: all synth floorplan place cts decap global-route route gds timing floorplan-check early picture study
 
 # SIGN-OFF
 

@@ -17,7 +17,7 @@ checks: check-utilization check-spares check-decap
 
 # Every layer of a GDS against a reference, such as a release's GDS kept
 # outside the tree: make same-gds REFERENCE_GDS=FILE [CANDIDATE_GDS=FILE].
-CANDIDATE_GDS ?= $(GDS)/$(TOP).gds
+CANDIDATE_GDS ?= $(BUILD)/gds/$(TOP).gds
 
 same-gds: $(CANDIDATE_GDS)
 	@mkdir -p $(CHECK_LOGS)

@@ -10,7 +10,7 @@ candidate_file = globals().get("candidate", "")
 layer_file = globals().get("layers", os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp"))
 threads = int(globals().get("threads", "4"))
 every_layer = globals().get("every", "0") == "1"
-scope = "of every layer" if every_layer else "through Contact"
+layers_label = "layers" if every_layer else "layers through Contact"
 
 
 def fail(message):
@@ -78,7 +78,7 @@ def front_layers(layout):
 
 reference_layers = front_layers(reference)
 candidate_layers = front_layers(candidate)
-print(f"xor: {len(reference_layers)} and {len(candidate_layers)} layers {scope} in {reference_file} and {candidate_file} ({time.time() - start:.0f} s)")
+print(f"xor: {len(reference_layers)} and {len(candidate_layers)} {layers_label} in {reference_file} and {candidate_file} ({time.time() - start:.0f} s)")
 
 # XOR
 
@@ -111,5 +111,5 @@ for name, key in required.items():
 if faults:
     for fault in faults:
         print(f"xor: {fault}")
-    fail(f"{len(faults)} of {len(set(reference_layers) | set(candidate_layers))} layers {scope} differ")
-print(f"xor: {len(reference_layers)} layers {scope} identical in {time.time() - start:.0f} s: PASS")
+    fail(f"{len(faults)} of {len(set(reference_layers) | set(candidate_layers))} {layers_label} differ")
+print(f"xor: {len(reference_layers)} {layers_label} identical in {time.time() - start:.0f} s: PASS")
