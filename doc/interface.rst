@@ -22,7 +22,7 @@ Pins
    * - core_clk
      - in
      - north
-     - Core clock, 115 MHz (8.695 ns). 25 MHz in scan mode.
+     - Core clock, 115 MHz (8.695 ns) or 130 MHz (7.692 ns) by speed grade. 25 MHz in scan mode.
    * - rst_n
      - in
      - north
@@ -115,12 +115,12 @@ rising edge. A pair (I(n), Q(n)) enters the sample FIFO when the captured
 smp_valid was 1. smp_valid may be low in any pattern. smp_clk may stop while
 no pair is being transferred.
 
-Two pairs make one symbol, at T/2 spacing. The rated input is 5.75 MS/s
-(2.875 Msymbol/s, 5.75 Mb/s). The chip sustains the rated rate with the
-sample clock up to 5% fast, because a symbol slot takes 38 core cycles with two
-MAC lanes. A source that is faster still fills the 16-pair FIFO. A pair that
-meets a full FIFO is dropped whole and STATUS.fifo_overflow is set. The FIFO
-never underflows, because a symbol starts only when two pairs are present.
+Two pairs make one symbol, at T/2 spacing. The rated input is a symbol in 40 core
+cycles, 5.75 Mb/s at 115 MHz and 6.5 Mb/s at 130 MHz. The chip sustains the rated
+rate with the sample clock up to 5% fast, because a symbol slot takes 38 core
+cycles with two MAC lanes. A source that is faster still fills the 16-pair FIFO. A
+pair that meets a full FIFO is dropped whole and STATUS.fifo_overflow is set. The
+FIFO never underflows, because a symbol starts only when two pairs are present.
 
 While CTRL.run is 0 the FIFO discards every pair it receives and sets no
 status.
@@ -160,9 +160,9 @@ stamp of its second pair. A byte is released at the stamp of its last symbol
 plus LATENCY, in core cycles, modulo 2^16. Its bits appear at the pins at the
 bit_clk falling edge of that core cycle. To make that edge fall exactly there,
 the divider stretches one low phase of bit_clk by 0 to 3 core cycles before
-the byte. It never shortens a phase, so every half period is at least 17.39
-ns. Between bytes bit_clk runs at exactly core_clk/4. Bytes are at least 112
-core cycles apart at the rated rate.
+the byte. It never shortens a phase, so every half period is at least two
+core cycles. Between bytes bit_clk runs at exactly core_clk/4. Bytes are at
+least 112 core cycles apart at the rated rate.
 
 The latency from a sample at its pin to its bits at the pins is then LATENCY
 plus a fixed offset of the capture and synchronizer path, constant to one core

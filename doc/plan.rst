@@ -11,7 +11,8 @@ time at a fixed latency after their samples.
 
 The chip is one flat level, ``sirsalis``. The top module ``sirsalis_chip``
 holds the 68-pad ring and the core ``demod_core``. It is built in IHP
-SG13G2 with a 115 MHz core clock (8.695 ns) and ten SRAM macros. Pins,
+SG13G2 with ten SRAM macros, in two speed grades of the same RTL: a core
+clock of 115 MHz (8.695 ns) and one of 130 MHz (7.692 ns). Pins,
 registers and the host flow are specified in the interface document.
 
 Data flow
@@ -68,9 +69,11 @@ MAC_LANES  Slot (cycles)  Highest symbol rate  Highest bit rate  Against 5.75 Mb
 3          26             4.423 Msymbol/s      8.85 Mb/s         153.8%
 =========  =============  ===================  ================  =================
 
-The rated 5.75 Mb/s is 2.875 Msymbol/s, or 40 core cycles a symbol. A slot
-of 38 cycles lets the sample source run up to 5.2% fast against core_clk
-indefinitely. The two clocks come from separate oscillators, and this
+The rates in the table are those of the 115 MHz grade, and at 130 MHz each
+is 13% higher. The rated rate is 40 core cycles a symbol at both grades,
+which is 2.875 Msymbol/s (5.75 Mb/s) at 115 MHz and 3.25 Msymbol/s
+(6.5 Mb/s) at 130 MHz. A slot of 38 cycles lets the sample source run up to
+5.2% fast against core_clk indefinitely. The two clocks come from separate oscillators, and this
 margin is what keeps the FIFO from filling. The 16-pair FIFO holds 8
 symbols and absorbs bursts of smp_valid. A slot starts only when two pairs
 are present, so a slow source stretches the slots and nothing underflows.
@@ -215,21 +218,24 @@ slot, before the next write in cycle 3.
 
 ``make lanes`` runs the chip bench on the RTL at one and three lanes, and
 ``tests/lanes/lanes.mk`` lists the runs, with the reason for each run left
-out. A rated run speeds up or slows down core_clk so that the rated stream
-takes the stated cycles a symbol, with LATENCY at 64 symbol periods of those
-cycles. Every bit and the final taps equal the model's, no byte is late, and
-the remodulator's check of the loop holds in every run.
+out. core_clk runs at the grade's period (``LANES_PERIOD_NS``, 8.695 ns
+unless set). A rated run paces the source at core_clk divided by the stated
+cycles a symbol, with LATENCY at 64 symbol periods of those cycles. Every
+bit and the final taps equal the model's, no byte is late, and the
+remodulator's check of the loop holds in every run.
 
 =========  =============  ==========  ======  ===============  ======================
 MAC_LANES  Slot (cycles)  Rated run   Cells   latency_symbols  latency_spread_cycles
 =========  =============  ==========  ======  ===============  ======================
-1          74             76 cycles   59,091  64.15            1
+1          74             76 cycles   59,091  64.17            1
 2          38             40 cycles   65,160  64.26            1
-3          26             28 cycles   68,453  64.22            1
+3          26             28 cycles   68,453  64.34, 64.35     1
 =========  =============  ==========  ======  ===============  ======================
 
-The cell counts come from synthesis of the full chip. The two-lane netlist
-is the same with and without the three-lane product order.
+The latency figures come from run bench-3, at 115 MHz and, where they
+differ, at 130 MHz. The cell counts come from synthesis of the full chip.
+The two-lane netlist is the same with and without the three-lane product
+order.
 
 Latency
 -------
@@ -269,15 +275,20 @@ Capture and pointer synchronizer, outside LATENCY                     0.2
 Latency at the pins                                                   72.7
 ====================================================================  ==============
 
-This leaves 7.3 symbol periods below the limit of 80. For another symbol
-rate we set LATENCY to 72.5 symbol periods in core cycles, which is
-72.5 x 115 MHz divided by the symbol rate. The decision time grows with the
-symbol period, while the traceback run and the backlog are counted in core
-cycles, so the margin grows at lower rates. The 16-bit register limits the
-setting to 65,535 cycles, which is a symbol rate of at least 0.128
-Msymbol/s. The wrap-safe late test holds while LATENCY exceeds the
-decision time by less than 2^15 cycles. The bench cases use 64 symbol
-periods, which covers their bursts of up to 6 pairs but not a full FIFO.
+This leaves 7.3 symbol periods below the limit of 80. The budget is the
+same at both grades, because every term is counted in symbol periods of 40
+core cycles or in core cycles. Only the capture ahead of the stamp is one
+sample clock period of 40 ns, which stays 0.2 symbol periods at 130 MHz. For
+another symbol rate we set LATENCY to 72.5 symbol periods in core cycles,
+which is 72.5 times the core clock divided by the symbol rate. The decision
+time grows with the symbol period, while the traceback run and the backlog
+are counted in core cycles, so the margin grows at lower rates. The 16-bit
+register limits the setting to 65,535 cycles, a symbol period of at most
+903 core cycles, which is a symbol rate of at least 0.128 Msymbol/s at
+115 MHz and 0.144 Msymbol/s at 130 MHz. The wrap-safe late test holds
+while LATENCY exceeds the decision time by less than 2^15 cycles. The bench
+cases use 64 symbol periods, which covers their bursts of up to 6 pairs but
+not a full FIFO.
 
 ``out_stage`` keeps 32 bytes with their stamps. At most 80 symbol periods,
 which is 20 bytes, lie between a stamp and its release, and a full FIFO
@@ -347,15 +358,15 @@ stays linear within pi/16. A frequency step of w radians a symbol raises a
 peak phase error of 31.7 w in this loop, delay included. It stays inside
 pi/16 for w up to 6.2e-3, so we state the pull-in range at the reset gains as
 
-* 1.0e-3 cycles a symbol either way, 2.9 kHz at 2.875 Msym/s and 1.4 kHz
-  at 1.4375 Msym/s
+* 1.0e-3 cycles a symbol either way, at the rated rate 2.9 kHz at 115 MHz
+  and 3.3 kHz at 130 MHz, and half of that at half the rate
 
 Once pulled in, the integral carries the offset with no static phase error.
 The integral and the word hold 0.5 cycles per T/2 sample, so the word widths
 put no bound on tracking. A frequency ramp leaves a phase error of ramp/Ki,
-which stays within pi/16 up to 3.8e-5 rad a symbol squared, about 49 MHz/s at
-the rated rate. NCO_FREQ reads the integral and saturates at 3.9e-3 cycles a
-symbol.
+which stays within pi/16 up to 3.8e-5 rad a symbol squared. At the rated
+rate that is about 49 MHz/s at 115 MHz and 63 MHz/s at 130 MHz. NCO_FREQ
+reads the integral and saturates at 3.9e-3 cycles a symbol.
 
 Larger offsets can still be pulled in through phase slips, but not
 reliably. The model sweep in runs/carrier-range.rst locks every stream
@@ -417,7 +428,8 @@ carries the low bits of m, and ``sequencer`` holds one that comes early until
 slot m+3 starts. The timing is therefore the same at every symbol rate.
 
 Each step lasts LOCK_WINDOW[15:8] windows, so one pass of the search takes
-8 x 2 x 255 = 4,080 symbols (1.42 ms at the rated rate) at the reset values.
+8 x 2 x 255 = 4,080 symbols at the reset values, which at the rated rate is
+1.42 ms at 115 MHz and 1.26 ms at 130 MHz.
 The verdict on a window comes with the ACS of its last symbol, three slots
 after that symbol is filtered, so a start that fits only the eighth step and
 locks in its second window holds lock from symbol 4,083.
@@ -534,14 +546,42 @@ requests meet".
 Clocks and resets
 -----------------
 
-========  ===============  =================  ========  ========================
-Clock     Pad              func               bist      scan
-========  ===============  =================  ========  ========================
-core_clk  north            8.695 ns           8.695 ns  40 ns, shift and capture
-smp_clk   west             40 ns, both edges  40 ns     replaced by core_clk
-spi_sclk  north            100 ns             100 ns    replaced by core_clk
-bit_clk   east, generated  34.78 ns           34.78 ns  160 ns
-========  ===============  =================  ========  ========================
+========  ===============  ====================  ====================  ========================
+Clock     Pad              func                  bist                  scan
+========  ===============  ====================  ====================  ========================
+core_clk  north            8.695 ns or 7.692 ns  8.695 ns or 7.692 ns  40 ns, shift and capture
+smp_clk   west             40 ns, both edges     40 ns                 replaced by core_clk
+spi_sclk  north            100 ns                100 ns                replaced by core_clk
+bit_clk   east, generated  34.78 ns or 30.77 ns  34.78 ns or 30.77 ns  160 ns
+========  ===============  ====================  ====================  ========================
+
+The two periods of core_clk, and with it bit_clk, are those of the 115 MHz
+and the 130 MHz grade. smp_clk and spi_sclk keep their periods at both
+grades.
+
+The 115 MHz grade is the released one, and the 130 MHz grade is being
+prepared from the same RTL. A grade's core period is set once, in
+``constraints/grade_115.sdc`` or ``constraints/grade_130.sdc``, which every
+mode reads before its own file. The constraints derive the rest from it:
+
+============================================  ==========  ==========
+Quantity                                      115 MHz     130 MHz
+============================================  ==========  ==========
+core_clk period                               8.695 ns    7.692 ns
+bit_clk period, core_clk divided by 4         34.78 ns    30.77 ns
+Bound on the crossings, rst_n and spi_cs_n    8.695 ns    7.692 ns
+Test and status port budget in func           4.35 ns     3.85 ns
+Rated rate, 40 cycles a symbol                5.75 Mb/s   6.5 Mb/s
+============================================  ==========  ==========
+
+The test and status port budget is half the period, rounded up to 10 ps.
+Each grade has its own design file (``design.json``,
+``design_130.json``), its sign-off configurations (``sirsalis`` and
+``sirsalis_eco``, ``sirsalis_130`` and ``sirsalis_130_eco``) with their
+locked limits, and its own build tree (``build/`` and
+``build/grade_130/``). ``make`` takes the grade as ``GRADE=130``, and
+synthesis and every layout stage run at the grade's period with the same
+floorplan and settings.
 
 Uncertainty is 0.26 ns for setup and 0.05 ns for hold on all clocks, and
 timing uses 5% OCV. The three input clocks are asynchronous to each other.
@@ -617,7 +657,7 @@ ports at core_clk. The elements are any w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0 and any r0, ten operations per word. They run twice, with a
 solid and with a column-striped data background. The address runs over 512
 words, and the 256-word macros take part in the first half only. A run
-takes about 10,240 cycles, 89 us.
+takes about 10,240 cycles, 89 us at 115 MHz and 79 us at 130 MHz.
 
 Reads are compared on the fly. The read data of each macro is folded to 16
 bits and compacted into a separate signature register on the primitive
@@ -871,16 +911,77 @@ Run           Checks
 regs          reset values, access rules, memory window, MISO release
 resets        each reset alone and together, mid-traffic, at the minimum length,
               with an access in the first cycle after each
-overflow      whole pairs dropped on a full FIFO, sticky status
+overflow      whole pairs dropped on a full FIFO, sticky status, and from a
+              burst of 120 pairs the FIFO's 8 symbols and one for each slot
+              that starts during the burst, within 3
 bist          self-test pass and signatures, tables loaded again after it
-workload      rated rate, sample clock 0.1% fast, all lanes adapting in each
+workload      rated rate with the source 0.1% fast, all lanes adapting in each
               symbol, prints FIGURE symbol_cycles
-slow_bursty   half the rate in bursts of smp_valid, latency constant
+slow_bursty   half the rate (80 cycles a symbol) in bursts of smp_valid,
+              latency constant
 acquire_even  start mid-stream with an even first index, acquire
 acquire_odd   start mid-stream with an odd first index, acquire, then the
               slowest start of the sweep within the acquisition time
-late          LATENCY lowered until bytes are late, later bytes keep their time
+late          LATENCY lowered until bytes are late, later bytes keep their
+              time, then a byte due half the stamp range after it is queued
+flip          two index flips by the host in the workload, then acquire_slow at
+              60 cycles a symbol, where a flip of the lock detector waits
+limits        rounding and saturation at the rated rate, then saturation at 49
+              to 50 cycles a symbol, with a pair every 24.73 cycles from one
+              smp_clk cycle in 5 at 43 ns (115 MHz) or in 4 at 47.55 ns
+              (130 MHz)
+carrier       carrier_edge and carrier_beyond, lock and NCO_FREQ against the
+              offset
 ============  ==================================================================
+
+The testbench serves both grades with the same runs and cases. It takes
+core_clk's period from ``+period_ns`` and paces the sample source from it,
+while smp_clk stays at 40 ns outside the limits run. A run gives its source's rate as a fraction of
+a pair per smp_clk cycle on the 115 MHz grade (23/100 at the rated rate),
+and the source scales that fraction by 8.695 ns over the core period with
+integers, so that a stream takes the same core cycles a symbol at both
+grades and the 115 MHz grade launches every pair in the same smp_clk cycle
+as an unscaled source. Two plusargs change the pace for a trial or the
+lane-count runs:
+
+* ``+symbol_cycles=N`` sends the rated stream at N core cycles a symbol
+  instead of 40.
+* ``+pace_ns=P`` paces the source for a core period of P ns instead of the
+  applied one. With P at 8.695 and core_clk at 7.692 ns the streams come
+  13% slow, and the workload run fails with a late byte (run bench-3).
+
+The checks are stated in units that do not change with the grade.
+
+==================  ===========================================================
+Unit                Quantities
+==================  ===========================================================
+core cycles         symbol periods of the streams (40 rated), LATENCY, slots,
+                    latency spread, the pins 25 cycles after a datapath reset,
+                    the restart bound of 10 cycles and 4 smp_clk periods after
+                    a release, self-test length, the half-range byte spacing,
+                    and the watchdogs (287,500 and 920,000 cycles, times the
+                    cycles a symbol over 40)
+symbol periods      latency figure (at most 80), acquisition time (4,086), lock
+                    windows, stream lengths and flip positions
+cycles a symbol     carrier offsets, in units of 1e-6 on line 13 of regs.hex,
+                    and NCO_FREQ in units of 2^-23
+ns                  SPI at 10 MHz, smp_clk at 25 MHz, reset lengths of 200 ns
+==================  ===========================================================
+
+SPI keeps its 10 MHz at both grades, so an SPI frame takes about 13% more
+core cycles at 130 MHz. Two sections time a frame against the stream:
+
+* In the flip run the source pauses for 120 cycles and a read and a write of
+  PHASE, about 800 cycles at 115 MHz and 890 at 130 MHz. With the decision
+  time of about 2,300 cycles, the bytes held back need about 3,100 and 3,200
+  cycles of the 3,600 that the run sets in LATENCY.
+* In the half-range section of the late run the LATENCY write starts 3,300
+  cycles after the stamp of byte 0 and lands 290 cycles later at 115 MHz and
+  330 at 130 MHz, well before the byte is due at 4,800 cycles.
+
+The bench prints a carrier offset also in Hz, at the run's symbol rate, so
+carrier_edge shows -2,875 Hz at 115 MHz and -3,250 Hz at 130 MHz for the same
+stimulus.
 
 Each run with traffic prints ``FIGURE latency_symbols`` and ``FIGURE
 latency_spread_cycles``, which must stay at most 80 and 1. The assertions

@@ -92,7 +92,7 @@
        phase_length = 0;
 --- a/tb/sirsalis_tb.sv
 +++ b/tb/sirsalis_tb.sv
-@@ -591,13 +591,13 @@
+@@ -620,13 +620,13 @@
      if (rst_n && bit_valid) begin
        byte_values.push_back(bit_data);
        byte_times.push_back(bit_fall_time);
@@ -109,7 +109,7 @@
      lock_rise_time = $realtime;
    end
  
-@@ -1138,9 +1138,9 @@
+@@ -1167,9 +1167,9 @@
      end
    endtask
  
@@ -122,7 +122,7 @@
      end
    endtask
  
-@@ -1234,7 +1234,7 @@
+@@ -1263,7 +1263,7 @@
            #(real'($urandom_range(90)));
            rst_n = 1'b0;
            #(1.0);
@@ -131,14 +131,16 @@
            if (spi_miso !== 1'b0) begin
              fail("spi_miso not 0 while rst_n and spi_cs_n are low");
            end
-@@ -1370,13 +1370,13 @@
-     set_ctrl(CTRL_RUN | CTRL_ADAPT | CTRL_CARRIER | CTRL_DP_RESET);
-     release_edge = spi_last_rise;
-     #(release_edge + 25.0 * core_period - $realtime);
--    expect_bit_pins_low("after a datapath reset");
-+    expect_bit_pins_idle("after a datapath reset");
+@@ -1405,7 +1405,7 @@
+         wait (spi_cs_n == 1'b0);
+         wait (spi_frame_bits == 24);
+         #(25.0 * core_period);
+-        expect_bit_pins_low("after a datapath reset");
++        expect_bit_pins_idle("after a datapath reset");
+       end
+     join
      read_symbols(symbols);
-     expect_equal("SYMBOLS during a datapath reset", symbols, 0);
+@@ -1413,7 +1413,7 @@
      #(2000.0);
      read_symbols(symbols);
      expect_equal("SYMBOLS during a datapath reset with pairs arriving", symbols, 0);
@@ -147,7 +149,7 @@
      spi_read(REG_PHASE, 7, words);
      foreach (words[k]) begin
        expect_equal($sformatf("register 0x%02h after a datapath reset", REG_PHASE + k), words[k], saved[k]);
-@@ -1727,7 +1727,7 @@
+@@ -1770,7 +1770,7 @@
        lock_byte = j;
      end
      if (lock_byte < 0) begin

@@ -12,7 +12,6 @@ import receiver
 # pull-in range that the generator states, and none may lock from
 # NO_PULL_IN on.
 NO_PULL_IN = 5.0e-3
-RATED_HZ = 2.875e6             # symbol rate for the Hz column
 OFFSETS = (0.25e-3, 0.5e-3, 0.75e-3, 1.0e-3, 1.5e-3, 2.0e-3, 3.0e-3, 4.0e-3, 5.0e-3)
 
 
@@ -45,7 +44,9 @@ def main():
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--ki", type=int, default=receiver.Registers().loop_ki, help="LOOP_KI")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--core-mhz", type=float, default=generate.CORE_HZ / 1e6, help="core clock for the Hz column")
     args = parser.parse_args()
+    symbol_rate = args.core_mhz * 1e6 / generate.CASES["workload"]["cycles"]
 
     jobs = [(sign * offset, seed, args.ki) for offset in OFFSETS for sign in (1, -1)
             for seed in range(1, args.seeds + 1)]
@@ -65,7 +66,7 @@ def main():
         words = [run[5] for run in rows if run[2]]
         wanted = expected_word(offset)
         span = f"{min(words)} to {max(words)}" if words else "-"
-        print(f"{offset:+13.2e} {offset * RATED_HZ:+7.0f} {locked:4d}/{len(rows)} {last:>10} {wrong:14d}"
+        print(f"{offset:+13.2e} {offset * symbol_rate:+7.0f} {locked:4d}/{len(rows)} {last:>10} {wrong:14d}"
               f" {wanted:+18d}  {span}")
 
         # CHECKS

@@ -15,14 +15,16 @@ import receiver
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # CHANNELS
-# The same physical channel at both rates: the echo trails by 435 ns and the
-# carrier is 300 Hz off, so both double in symbols at half the rate.
+# The same channel at both rates: the echo trails by 50 core cycles and the
+# carrier turns 2.6e-6 cycles a core cycle (435 ns and 300 Hz at 115 MHz), so
+# both double in symbols at half the rate. The stimulus is thus the same for
+# every core clock, and only its meaning in ns and Hz scales with the clock.
 RATED = channel.Channel()
 LOWER = dataclasses.replace(RATED, echo_delay=0.625, carrier_offset=2.09e-4)
 
 # CASES
 # first is the number of the first received symbol in the transmitted stream,
-# cycles the symbol period in core cycles (40 is 2.875 Msym/s)
+# cycles the symbol period in core cycles (40 is the rated rate)
 CASES = {
     "workload": dict(first=4000, symbols=3000, cycles=40, channel=RATED, phase=1.0, seed=1),
     "slow_bursty": dict(first=4000, symbols=2000, cycles=80, channel=LOWER, phase=3.0, seed=2),
@@ -75,15 +77,17 @@ LIMIT_CASES = {
 # carrier_edge is as far off as the loop pulls in at the reset gains, on the
 # negative side, and carrier_beyond five times as far on the positive side.
 # carrier_beyond runs with acq_en off, so that its outcome rests on the loop
-# alone. The offset is given in Hz at the case's symbol rate on a 115 MHz
-# core clock.
+# alone. The offset is in cycles a symbol, and regs.hex gives it in units of
+# 1e-6. CORE_HZ, the 115 MHz grade unless --core-mhz names another, only
+# turns it into Hz for the summary.
 CORE_HZ = 115e6
 PULL_IN = 1.0e-3               # cycles per symbol
 NCO_TOLERANCE = 512            # NCO_FREQ LSBs
+OFFSET_UNIT = 1e-6             # cycles per symbol, line 13 of regs.hex
 
 CARRIER_CASES = {
-    "carrier_edge": dict(first=5000, symbols=1800, cycles=40, offset_hz=-2875, phase=2.0, seed=6),
-    "carrier_beyond": dict(first=5000, symbols=1200, cycles=40, offset_hz=14375, phase=4.0, seed=7,
+    "carrier_edge": dict(first=5000, symbols=1800, cycles=40, offset=-1.0e-3, phase=2.0, seed=6),
+    "carrier_beyond": dict(first=5000, symbols=1200, cycles=40, offset=5.0e-3, phase=4.0, seed=7,
                            acquire=False),
 }
 
@@ -276,17 +280,17 @@ def run_limit_case(name, case, tables):
     return result, summary, failures
 
 
-def run_carrier_case(name, case, tables):
-    """A stream at a carrier offset; regs.hex gets the offset in Hz as line 13."""
-    offset = case["offset_hz"] * case["cycles"] / CORE_HZ
+def run_carrier_case(name, case, tables, core_hz):
+    """A stream at a carrier offset; regs.hex gets the offset as line 13."""
+    offset = case["offset"]
     case = dict(case, channel=dataclasses.replace(RATED, carrier_offset=offset))
     result, summary, failures = run_case(name, case, tables)
-    result["regs"].append(case["offset_hz"])
+    result["regs"].append(round(offset / OFFSET_UNIT))
 
     word = result["final"][0]
     read = word - 0x10000 if word & 0x8000 else word
     wanted = round(offset * 2 ** 23)
-    summary.update(nco_freq=read, expected=wanted)
+    summary.update(offset_hz=round(offset * core_hz / case["cycles"]), nco_freq=read, expected=wanted)
     inside = abs(offset) <= PULL_IN
     if inside and abs(read - wanted) > NCO_TOLERANCE:
         failures.append(f"NCO_FREQ {read} is more than {NCO_TOLERANCE} from {wanted}")
@@ -326,6 +330,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the tables and stimulus cases.")
     parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--echo", type=float, help="echo gain for every case")
+    parser.add_argument("--core-mhz", type=float, default=CORE_HZ / 1e6,
+                        help="core clock for the offsets in Hz of the summary")
     args = parser.parse_args()
 
     tables = receiver.Tables()
@@ -338,7 +344,7 @@ def main():
                 case = dict(case, channel=dataclasses.replace(case["channel"], echo_gain=args.echo))
             result, summary, failures = run_case(name, case, tables)
         elif name in CARRIER_CASES:
-            result, summary, failures = run_carrier_case(name, case, tables)
+            result, summary, failures = run_carrier_case(name, case, tables, args.core_mhz * 1e6)
         else:
             result, summary, failures = run_limit_case(name, case, tables)
         write_case(args.output / name, result)

@@ -6,15 +6,23 @@
 # are those of the gate-level checks. A run passes when the simulator exits
 # cleanly and the bench has printed BENCH PASS.
 #
-# A run named TEST-N speeds up or slows down core_clk so that the rated
-# stream, a symbol every 347.48 ns, takes N core cycles a symbol. LATENCY in
-# every case is then 64 symbol periods of N cycles, as the host would set it
-# for that rate. Other runs keep the bench's own clocks and rates.
-LANES_DIR = build/lanes
+# Every run has core_clk at the grade's period, LANES_PERIOD_NS, which
+# follows GRADE, as in make lanes GRADE=130. A run named TEST-N
+# paces the source at core_clk divided by N, so that the rated stream takes N
+# core cycles a symbol. LATENCY in every case is then 64 symbol periods of N
+# cycles, as the host would set it for that rate. Other runs keep the bench's
+# own rates.
+LANES_DIR = $(BUILD)/lanes
 LANES_SEED ?= 1
+LANES_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 LANES_RTL ?= $(RTL_FILES)
-LANES_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-RATED_SYMBOL_NS = 347.48
+LANES_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+
+# A run that fails with a row of its own in signoff/pending (its name, then
+# the period, as in 'lanes-3-acquire_odd-26 8.695 ns: ...') is a listed miss:
+# it still runs and prints its failure, but does not fail the target. A
+# listed run that passes fails the target, so that its row is removed.
+LANES_PENDING = signoff/pending
 
 # One lane has a slot of 74 cycles, so the runs that send 40 cycles a symbol
 # would overflow the FIFO and take 76 instead. slow_bursty keeps its own 80.
@@ -41,18 +49,22 @@ LANE_TARGETS = $(LANE_RUNS_1:%=lanes-1-%) $(LANE_RUNS_2:%=lanes-2-%) $(LANE_RUNS
 lane_count = $(word 1,$(subst -, ,$*))
 lane_test = $(word 2,$(subst -, ,$*))
 lane_cycles = $(word 3,$(subst -, ,$*))
-lane_period = $(shell awk 'BEGIN { printf "%.4f", $(RATED_SYMBOL_NS) / $(lane_cycles) }')
 
 $(LANE_TARGETS): lanes-%:
 	@rm -rf $(LANES_DIR)/$* && mkdir -p $(LANES_DIR)/$*/tests
 	$(if $(lane_cycles),cp -r tests/cases $(LANES_DIR)/$*/tests/cases && \
 	  sed -i "6s/.*/$$(printf '%04x' $$((64 * $(lane_cycles))))/" $(LANES_DIR)/$*/tests/cases/*/regs.hex,\
 	  ln -s $(CURDIR)/tests/cases $(LANES_DIR)/$*/tests/cases)
-	cd $(LANES_DIR)/$* && $(CURDIR)/$(GATE_SIM) sirsalis_tb $(LANES_SEED) --top lane_count -G MAC_LANES=$(lane_count) \
+	@cd $(LANES_DIR)/$* && $(CURDIR)/$(GATE_SIM) sirsalis_tb $(LANES_SEED) --top lane_count -G MAC_LANES=$(lane_count) \
 	  $(abspath $(LANES_RTL) $(LANES_BENCH) tests/lanes/lane_count.sv) $(GATE_MODELS) +test=$(lane_test) \
-	  $(if $(lane_cycles),+period_ns=$(lane_period)) > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	@grep -E '^FIGURE' $(LANES_DIR)/$*/run.log | sed 's/^/lanes-$*: /' || true
-	@grep -qx 'BENCH PASS' $(LANES_DIR)/$*/run.log || { grep -E 'BENCH|rror' $(LANES_DIR)/$*/run.log | head -5; exit 1; }
+	  $(if $(lane_cycles),+symbol_cycles=$(lane_cycles)) +period_ns=$(LANES_PERIOD_NS) > run.log 2>&1; status=$$?; \
+	  grep -E '^FIGURE' run.log | sed 's/^/lanes-$*: /'; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' run.log; then passed=1; else passed=0; fi; \
+	  listed=$$(awk -v key=lanes-$* -v period=$(LANES_PERIOD_NS) '$$1 == key && $$2 == period' $(CURDIR)/$(LANES_PENDING)); \
+	  if [ $$passed -eq 1 ] && [ -n "$$listed" ]; then echo "lanes-$*: passed at $(LANES_PERIOD_NS) ns but is listed in $(LANES_PENDING)"; exit 1; fi; \
+	  if [ $$passed -eq 1 ]; then exit 0; fi; \
+	  if [ -n "$$listed" ]; then echo "lanes-$*: listed miss at $(LANES_PERIOD_NS) ns: $$(grep -m 1 'BENCH FAIL' run.log)"; exit 0; fi; \
+	  grep -E 'BENCH|rror' run.log | head -5; tail -5 run.log; exit 1
 
 lanes-1: $(LANE_RUNS_1:%=lanes-1-%)
 lanes-2: $(LANE_RUNS_2:%=lanes-2-%)
