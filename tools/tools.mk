@@ -25,12 +25,12 @@ EQUIV_GOLDEN_synth = words.v
 EQUIV_KEYS_synth = "coarse_cells: words" "hints: ['in/stages']"
 EQUIV_GOLDEN_place = synth.v
 
-$(EQUIV_DIR)/synth/in/net.v: $(SYNTH)/$(TOP).v tools/equiv_netlist.py
+$(EQUIV_DIR)/synth/in/net.v: $(BUILD)/synth/$(TOP).v tools/equiv_netlist.py
 	mkdir -p $(@D)
 	python3 tools/equiv_netlist.py $< $@ --tie-pads scan_out
-	cp $(SYNTH)/words.v $(@D)/words.v
+	cp $(BUILD)/synth/words.v $(@D)/words.v
 	rm -rf $(@D)/stages
-	cp -r $(SYNTH)/stages $(@D)/stages
+	cp -r $(BUILD)/synth/stages $(@D)/stages
 
 $(EQUIV_DIR)/place/in/net.v: $(FLOW)/detail_place.odb $(EQUIV_DIR)/synth/in/net.v tools/equiv_netlist.py
 	mkdir -p $(@D)
