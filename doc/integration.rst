@@ -15,6 +15,11 @@ The GDS that ships is the ECO build's, because the board expects the
 active-low lock. The signed-off build stays as the reference that the ECO
 is held to.
 
+These builds are of the 115 MHz grade, release 1.1. A 130 MHz grade of the
+same RTL, pins and outline is being prepared in build/grade_130/
+(``GRADE=130``). It is not signed off, and its views are not for
+integration yet.
+
 Supplies
 --------
 

@@ -234,6 +234,15 @@ not have yet.
      - \-
      - 9,792 Pad.kR, 114 Pad.d1R, all in kit cells; sign-off's 2 sets unfinished
      - \-
+   * - `grade-130-study <grade-130-study.rst>`_
+     - 9bd776d, 130 MHz grade
+     - global route; then routed and sign-off's timing
+     - +0.161 (sign-off, routed: +0.049)
+     - 0
+     - +0.127 (sign-off, routed: +0.135)
+     - 2 gcell edges
+     - 0 router
+     - 66,113 cells from synthesis, 52.3%
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
