@@ -4,8 +4,7 @@ Bench at both speed grades
 The 130 MHz grade runs the same RTL with core_clk at 7.692 ns. The bench
 of release 1.1 (the tree at 422d41c) passed every run at 8.695 ns, and with
 ``+period_ns=7.692`` it failed 8 of its 12 runs on the unchanged RTL. The
-changes below are in the working tree after 422d41c, which this record names
-for the commit.
+changes below were run in the tree that was then committed as 834e672.
 
 Cause
 -----
@@ -192,6 +191,11 @@ The generator run with ``--core-mhz 130`` writes the same files, and
 prints the carrier offsets as -3250 and +16250 Hz. The lock-polarity
 patch's copy of the tree passed both benches (17 of 17 items at 8.695 ns
 and at 7.692 ns).
+
+``signoff run signoff/sirsalis_130.toml --only design,bench,coverage,mutants``
+(commit b13f486, beside two whole sign-off runs) passed: lines 98.93%,
+branches 97.34%, mutants 28 of 30 and 18 of 20, with the four known
+survivors, and the note that the runs took 41 s in all.
 
 Lane-count runs
 ---------------
