@@ -323,3 +323,79 @@ report of the release run. None of them changed the RTL or the layout.
        equalizer lane next.
      - Sign-off's slack check and setup report (release-2); listed in the
        README's weaknesses.
+
+The 130 MHz grade
+-----------------
+
+These cases were found by running the released bench at the 130 MHz
+grade's clock and by reading the grade's plan against the requirements,
+the released design and the macros' timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - 32
+     - With +period_ns=7.692 on every run and the RTL unchanged, 8 bench runs
+       failed: STATUS.late_byte in workload, slow_bursty, acquire_even,
+       acquire_odd, limits and carrier, 3 of 16 bytes matched in ``late``,
+       and ``resets`` stopped the simulator on a missed time slot. The
+       source ran at fixed fractions of a 25 MHz smp_clk, while LATENCY and
+       the symbol period are in core cycles.
+     - Serious
+     - The source is paced from core_clk: each case keeps its rate against
+       core_clk/40, with smp_clk at 25 MHz or below, and every watchdog,
+       time-out and offset scale of the bench and the model follows the
+       core period. No check was dropped or made conditional on the period.
+     - Every bench run passes at 7.692 ns on the unchanged RTL and gives
+       release 1.1's figures at 8.695 ns, the function checks pass at both,
+       and a run at 7.692 ns with the source at the 115 MHz pace fails
+       (runs/bench-3.rst). CI runs the 130 MHz grade's bench. The lane
+       runs at 8.695 ns keep one listed miss.
+   * - 33
+     - A timing change in the shared RTL would give the 115 MHz build a new
+       netlist and layout under the same name, so make would no longer
+       rebuild the database on which the lock-polarity ECO was signed off.
+     - Serious
+     - The RTL is shared and unchanged. What the 130 MHz grade changes sits
+       in per-grade files whose default is the 115 MHz grade: its core
+       period (constraints/grade_130.sdc), its design file, its sign-off
+       configurations and its build tree (build/grade_130). The ECO patch
+       applies to both grades.
+     - The 115 MHz build from a clean checkout has the GDS of release 1.1
+       on all 58 layers, and its ECO's GDS too (``make same-gds``,
+       runs/grades-1.rst). Sign-off gave SIGNOFF PASS on both configurations
+       of the 115 MHz grade, with every recorded figure again.
+   * - 34
+     - Both grades' configurations would read mode SDC files that create
+       core_clk at 8.695 ns and hold seven bounds at 8.695 ns, and included
+       files cannot override each other, so the grade's SDC check would fail
+       in every mode. Both grades would also share one build tree.
+     - Serious
+     - The core period is set once a grade (constraints/grade_115.sdc,
+       grade_130.sdc) and read first in every mode. The bit_clk period, the
+       crossing, rst_n and spi_cs_n bounds and the test ports' half-period
+       budget are derived from it. Each grade's configurations include
+       their own modes, and each grade builds in its own tree.
+     - Sign-off's sdc, constrained and exceptions checks on each grade's
+       placed design (``make early``, ``make early GRADE=130``), all
+       passed, with the 115 MHz grade's exception figures as recorded.
+   * - 35
+     - A register after the tap memory's read delays the equalizer output
+       by a cycle at every lane count. At three lanes it would arrive in
+       cycle 11 of 26, inside the remodulator's use of the previous output,
+       which its assertion forbids.
+     - Serious
+     - Every stage added for the grade is fitted to the three-lane chart
+       first. The grade's study needs none: the tap read into the lanes
+       has +0.295 ns at global route, and its fix is to size up the read
+       register, not to add one (runs/grade-130-study.rst).
+     - The study; ``make lanes`` at both periods after every timing
+       change.
+   * - 36
+     - The draft limits of the grade set cells to 130,000, which moves the
+       size check's bar from 93,000 to 195,000 synthesized cells.
+     - Minor
+     - Cells stays 62,000 in the grade's limits, so the bar stays 93,000.
+     - Sign-off's size check on the grade's synthesis: 66,113 cells,
+       passed (runs/grade-130-study.rst).

@@ -243,6 +243,33 @@ not have yet.
      - 2 gcell edges
      - 0 router
      - 66,113 cells from synthesis, 52.3%
+   * - `bench-3 <bench-3.rst>`_
+     - 834e672
+     - RTL bench at 8.695 and 7.692 ns, lane counts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 of 12 runs at both periods; lanes 24 of 25 and 25 of 25
+   * - `extra-drc-4 <extra-drc-4.rst>`_
+     - 1068ee9, ECO build
+     - sign-off's extra DRC rules, again
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 8 sets, 898 Pad.fR (noted); 2 sets stopped by memory
+     - \-
+   * - `grades-1 <grades-1.rst>`_
+     - 1068ee9, 834e672
+     - 115 MHz grade rebuilt, XOR and sign-off
+     - +0.743
+     - 0
+     - +0.136
+     - \-
+     - 0 (main rules, density), both builds
+     - GDS and ECO GDS equal to release 1.1, 58 layers
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,

@@ -183,6 +183,11 @@ Sign-off's worst setup path is the derotator path named above
 The router left no violation, and the project's layout checks read 52.3%
 utilization, 1.67% spares and 5.47% decap. Sign-off's size check
 (``--only size``) passed on the grade's synthesis with 66,113 cells, against
-the bar of 93,000. This is not a sign-off of the
+the bar of 93,000. The lock-polarity ECO stage
+(``make eco eco-gds GRADE=130``, commit 449a177) also ran on this routed
+database unchanged: it wired the spare inverter of group 105, 11.3 um from
+the lock register, and bit_lock kept +0.881 ns against bit_clk at the slow
+corner in the flow's own timing. Its GDS equals the grade's GDS on all 21
+layers through Contact (``make eco-xor GRADE=130``). This is not a sign-off of the
 grade: its bench, DRC, LVS, power, IR drop and the rest were not run on
 this layout.
