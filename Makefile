@@ -78,8 +78,11 @@ STAGE_INPUTS_floorplan = $(SYNTH)/$(TOP).v $(SDC_FILES)
 STAGE_INPUTS_place = $(SDC_FILES)
 STAGE_INPUTS_detail_place = $(SDC_FILES)
 
+# A grade's own settings, if it has any, are an input of every stage.
+GRADE_SETTINGS = $(wildcard flow/grade_$(GRADE).tcl)
+
 define layout_stage
-$(FLOW)/$(1).sum: flow/$(1).tcl flow/settings.tcl $(if $(2),$(FLOW)/$(2).odb) $(STAGE_INPUTS_$(1)) FORCE
+$(FLOW)/$(1).sum: flow/$(1).tcl flow/settings.tcl $(GRADE_SETTINGS) $(if $(2),$(FLOW)/$(2).odb) $(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
@@ -183,7 +186,7 @@ VIEW_CORNERS = slow typ fast
 
 # One set of views: its folder, and the database and GDS it is built from.
 define view_set
-$(1)/$(TOP)_%.lib: $(2) flow/views.tcl $(SDC_FILES)
+$(1)/$(TOP)_%.lib: $(2) flow/views.tcl $(GRADE_SETTINGS) $(SDC_FILES)
 	@mkdir -p $$(@D)
 	VIEW_CORNER=$$* VIEW_DB=$(2) VIEW_DIR=$(1) $$(PNR_RUN) flow/views.tcl > $(1)/views_$$*.log 2>&1 || { tail -20 $(1)/views_$$*.log; exit 1; }
 
@@ -234,7 +237,7 @@ picture: runs/layout.png
 # and a picture of the layout at that stage.
 STUDY_STAGE ?= global_route
 
-$(FLOW)/timing_classes_$(STUDY_STAGE).rpt: $(FLOW)/$(STUDY_STAGE).odb flow/timing_classes.tcl
+$(FLOW)/timing_classes_$(STUDY_STAGE).rpt: $(FLOW)/$(STUDY_STAGE).odb flow/timing_classes.tcl $(GRADE_SETTINGS)
 	STAGE=$(STUDY_STAGE) $(PNR_RUN) flow/timing_classes.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E '^(classes|hold) ' $@
 

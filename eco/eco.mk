@@ -56,7 +56,7 @@ $(ECO)/synth/$(TOP).v: $(ECO)/synth/synth.sum
 
 # The stage writes the start as DEF for the frozen comparison, then the ECO
 # database, DEF, netlist and SPEF.
-$(ECO_FLOW)/eco.sum: $(ECO_START) flow/eco.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(ECO_FLOW)/eco.sum: $(ECO_START) flow/eco.tcl flow/settings.tcl $(GRADE_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum

@@ -4,7 +4,7 @@ foreach lib $slow_libs {
 }
 read_db $out/spares.odb
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+set_wire_values
 set_dont_use $dont_use
 
 # LEGALIZATION

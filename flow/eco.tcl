@@ -3,7 +3,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $::env(ECO_START)
-source $platform/setRC.tcl
+set_wire_values
 
 set eco_out $build/eco/flow
 file mkdir $eco_out

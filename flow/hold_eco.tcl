@@ -3,7 +3,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $out/route.odb
-source $platform/setRC.tcl
+set_wire_values
 set_dont_use $dont_use
 
 set ::clock_tree_built 1
@@ -18,8 +18,12 @@ report_scenes "routed"
 
 # The global routes misjudge some short hold paths by up to 80 ps, so the
 # routed paths are padded again before fill, and only the nets that the
-# repair touched are routed anew.
+# repair touched are routed anew. A grade with a routed setup margin has
+# setup repaired on the same extracted wires first.
 global_route -start_incremental
+if {$routed_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $routed_setup_margin
+}
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement

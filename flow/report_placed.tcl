@@ -5,7 +5,7 @@ foreach lib $slow_libs {
 }
 read_db $out/detail_place.odb
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
+set_wire_values
 estimate_parasitics -placement
 
 # Clocks are ideal before the tree, so the forwarded bit_clk would reach its

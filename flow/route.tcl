@@ -3,7 +3,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $out/decap.odb
-source $platform/setRC.tcl
+set_wire_values
 set_dont_use $dont_use
 
 set ::clock_tree_built 1

@@ -164,6 +164,15 @@ set cts_max_skew 0.3
 set setup_margin 0.0
 set hold_margin 0.15                   ;# sign-off reads hold about 35 ps below the flow
 set routed_hold_margin 0.1             ;# on extracted wires, ahead of sign-off's own extraction
+set place_setup_margin ""              ;# empty: no setup repair at placement
+set routed_setup_margin ""             ;# empty: no setup repair on the extracted routed wires
+
+# Macros whose read registers are placed at the pin edge, and macros whose
+# own leaf buffer hangs one level higher in the tree, so that they are
+# clocked earlier than their read registers. Empty for the 115 MHz grade.
+set read_register_macros {}
+set early_clock_macros {}
+set early_clock_buffer sg13g2_buf_4
 
 # ROUTING
 
@@ -177,6 +186,42 @@ set antenna_margin 30                  ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set global_route_least_slack -0.1      ;# detailed routing starts only above this slack
 set extraction_rules $platform/IHP_rcx_patterns.rules
+
+# The platform's wire values give each via a tenth of the resistance that
+# the kit's technology LEF states. Set to 1, the estimates and the extraction
+# take the LEF's values instead.
+set lef_cut_resistance 0
+
+# Loads the platform's wire values, and the LEF's via resistances where the
+# grade asks for them.
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  if {!$::lef_cut_resistance} {
+    return
+  }
+  set tech [ord::get_db_tech]
+  set layer ""
+  set fh [open $::tech_lef]
+  while {[gets $fh line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1] }
+      TYPE { if {[lindex $words 1] ne "CUT"} { set layer "" } }
+      RESISTANCE {
+        if {$layer ne ""} {
+          set ohms [lindex $words 1]
+          set cut [$tech findLayer $layer]
+          $cut setResistance $ohms
+          if {[[$cut getLowerLayer] getType] eq "ROUTING"} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+          }
+          puts "via $layer: $ohms ohm"
+        }
+      }
+    }
+  }
+  close $fh
+}
 
 # MODES AND CORNERS
 
@@ -222,4 +267,12 @@ proc report_scenes {stage} {
     }
   }
   return $worst
+}
+
+# SPEED GRADE
+
+# A grade other than the released one may change the settings above in a
+# file of its own.
+if {[file exists flow/grade_$grade.tcl]} {
+  source flow/grade_$grade.tcl
 }

@@ -7,7 +7,7 @@ if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
 read_db $out/$stage.odb
-source $platform/setRC.tcl
+set_wire_values
 
 set ::clock_tree_built 1
 define_scenes 1

@@ -23,7 +23,7 @@ if {[info exists ::env(VIEW_DB)]} {
   set database $::env(VIEW_DB)
 }
 read_db $database
-source $platform/setRC.tcl
+set_wire_values
 
 # Every mode gets a scene at this corner. A mode without one is not timed,
 # and a timing model written from it has no arc from a clock to an output.
