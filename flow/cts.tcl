@@ -95,7 +95,7 @@ foreach macro_name $early_clock_macros {
 # TIMING REPAIR
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -11,7 +11,7 @@ define_scenes 1
 
 # The routed database keeps the router's patches, which extraction would
 # drop, so the routed parasitics come from the routing stage's SPEF.
-read_spef $out/route.spef
+read_routed_spef $out/route.spef
 report_scenes "routed"
 
 # HOLD ECO
@@ -35,4 +35,8 @@ check_antennas -report_file $out/hold_eco_antenna.rpt
 write_db $out/hold_eco.odb
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+if {$routed_cap_scale != 1.0} {
+  write_spef $out/hold_eco.spef
+  read_routed_spef $out/hold_eco.spef
+}
 report_scenes "hold ECO"

@@ -91,7 +91,7 @@ foreach inst $read_registers {
 # Buffers the high-fanout nets (resets, scan enable, the test clock select)
 # and mends slew and load before the chains are stitched.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 if {$place_setup_margin ne ""} {
   repair_timing -setup -setup_margin $place_setup_margin
 }

@@ -22,7 +22,7 @@ report_scenes "global route"
 # REPAIR ON GLOBAL ROUTES
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -165,7 +165,9 @@ set setup_margin 0.0
 set hold_margin 0.15                   ;# sign-off reads hold about 35 ps below the flow
 set routed_hold_margin 0.1             ;# on extracted wires, ahead of sign-off's own extraction
 set place_setup_margin ""              ;# empty: no setup repair at placement
+set slew_margin 0                      ;# percent of the slew limits kept in hand by design repair
 set routed_setup_margin ""             ;# empty: no setup repair on the extracted routed wires
+set routed_cap_scale 1.0               ;# factor on the extracted capacitance in the routed repair
 
 # Macros whose read registers are placed at the pin edge, and macros whose
 # own leaf buffer hangs one level higher in the tree, so that they are
@@ -241,6 +243,28 @@ proc define_scenes {propagated} {
     }
   }
   set_mode func
+}
+
+# ROUTED PARASITICS
+
+# Reads a routed SPEF for the timer, through a copy with its capacitance
+# scaled where the grade sets a factor for its routed repair.
+proc read_routed_spef {file} {
+  if {$::routed_cap_scale == 1.0} {
+    read_spef $file
+    return
+  }
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::routed_cap_scale PF" text]} {
+    error "$file has no capacitance unit of 1 PF"
+  }
+  set scaled [file rootname $file]_scaled.spef
+  set fh [open $scaled w]
+  puts -nonewline $fh $text
+  close $fh
+  read_spef $scaled
 }
 
 # TIMING SUMMARY

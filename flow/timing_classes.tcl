@@ -6,28 +6,42 @@ set stage global_route
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
-read_db $out/$stage.odb
+# A routed layout may be read from elsewhere as DEF, such as sign-off's
+# copy, with the parasitics of its slow corner: STUDY_DEF and STUDY_SPEF.
+if {[info exists ::env(STUDY_DEF)]} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_def $::env(STUDY_DEF)
+} else {
+  read_db $out/$stage.odb
+}
 set_wire_values
 
 set ::clock_tree_built 1
 define_scenes 1
 
-# The database keeps no global routes, so they are made again, as the stage
-# made them, for the wire estimate.
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
-foreach {layer share} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $share
+if {[info exists ::env(STUDY_SPEF)]} {
+  read_spef $::env(STUDY_SPEF)
+} else {
+  # The database keeps no global routes, so they are made again, as the
+  # stage made them, for the wire estimate.
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+  foreach {layer share} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route
+  estimate_parasitics -global_routing
+  write_def $out/$stage.def
 }
-global_route
-estimate_parasitics -global_routing
-write_def $out/$stage.def
 report_scenes $stage
 
 # CLASSES
 
 # Each setup endpoint within the margin falls in one class: a read from a
-# macro, a write into a macro, a port, or logic, counted by the unit that
-# holds its endpoint.
+# macro, a write into a macro, a port, a path from a tap memory's read
+# register, or logic, counted by the unit that holds its endpoint.
 set margin 2.5
 if {[info exists ::env(MARGIN)]} {
   set margin $::env(MARGIN)
@@ -59,6 +73,10 @@ proc path_class {path} {
   }
   if {[macro_pin $end]} {
     return "macro_input [unit_of [get_full_name $end]]"
+  }
+  # The tap memories' read registers feed the lanes from the macro edge.
+  if {[string match "u_core.u_ram_tap?.u_ports.*rdata*" [get_full_name [get_cells -of_objects $start]]]} {
+    return "tap_read [unit_of [get_full_name $end]]"
   }
   return "logic [unit_of [get_full_name $end]]"
 }
