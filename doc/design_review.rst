@@ -399,3 +399,82 @@ the released design and the macros' timing views.
      - Cells stays 62,000 in the grade's limits, so the bar stays 93,000.
      - Sign-off's size check on the grade's synthesis: 66,113 cells,
        passed (runs/grade-130-study.rst).
+
+After the grade's first layout
+------------------------------
+
+These cases were found in the 130 MHz grade's first routed layout, built
+with no change (runs/grade-130-study.rst), and by reading that result
+against the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - 37
+     - Sign-off read +0.049 ns of setup on the grade's first routed layout,
+       on the derotator path from eq_lms y_valid, where global route had
+       read +0.259 ns; at 115 MHz the two readings differ by 7 ps. A small
+       change of wire, such as the ECO's reroute, could take the grade
+       negative.
+     - Serious
+     - At the causes, in the grade's own flow settings
+       (flow/grade_130.tcl): the four 512-word memories' read registers
+       placed at their pin edge and those memories clocked 0.15 to 0.19 ns
+       earlier from their own leaf buffer, a setup margin of 0.3 ns in the
+       repairs at placement, clock tree and global route, the kit's LEF
+       via resistance in estimates and extraction, slews held to 40% of
+       the limit, and a repair on the routed wires at the slow corner's
+       capacitance. The first attempt without the last two failed at
+       sign-off on a weak gate driving a long net (-0.165 ns). Sizing was
+       enough, so the y_valid register was not duplicated.
+     - Sign-off's slack check on both levels of the grade: setup +0.300 ns
+       and hold +0.096 ns on sirsalis_130 and sirsalis_130_eco (runs/grade-130-signoff.rst, and
+       again at the release bars in runs/release-3.rst), the worst path of
+       each class before and after in runs/grade-130-closure-1.rst and
+       runs/grade-130-closure-2.rst.
+   * - 38
+     - A grade's RTL difference set by a parameter would not reach the
+       grade's bench, synthesis or gate simulation, since the fixed bench
+       instantiates the chip with no parameter and sign-off reads the files
+       that the design file lists.
+     - Serious
+     - The closure is physical only: both grades' design files list the
+       same RTL files, and every fix is a flow setting of the 130 MHz
+       grade, whose defaults leave the 115 MHz grade as it is.
+     - The 115 MHz build equals release 1.1 on all 58 layers of its GDS
+       and ECO GDS after each closure change (``make same-gds``), and
+       sign-off's equivalence and RTL checks prove the grade's netlist
+       against the common RTL (runs/grade-130-signoff.rst, runs/release-3.rst).
+   * - 39
+     - The grade's power, static IR drop and the kit's extra DRC rules
+       had not been run; power grows with the clock, and the drop with it.
+     - Serious
+     - Sign-off's power and IR checks on both of the grade's levels, the
+       tiled run of the kit's extra rules on the grade's shipped GDS, and
+       sign-off's own extra-rule run on it tried once
+       (signoff/sirsalis_130_eco_drc.toml).
+     - Sign-off's power and IR checks passed on both levels: 65.19 mW at
+       the workload, a drop of 1.29% on VDD and 0.49% on VSS, against
+       57.58 mW, 1.16% and 0.43% at 115 MHz (runs/grade-130-signoff.rst).
+       Sign-off's extra-rule run ended as on the 115 MHz GDS: every set
+       clean but the noted Pad.fR markers, and the two flat sets without a
+       result when stopped; it stands in signoff/pending as a fault of the
+       tool.
+       The tiled run on the grade's ECO GDS had not ended at this
+       commit, so this case stays open for it.
+   * - 40
+     - The bench's runs take 36 to 39 s together at 7.692 ns against
+       sign-off's 40 s, and more under load, and gate simulation and
+       mutants repeat them, so a loaded release run could fail on a
+       time-out.
+     - Minor
+     - The grade's sign-off runs beside at most one other sign-off run
+       (``make signoff`` runs a grade's two levels one after the other),
+       and a time-out is recorded as a miss with its run. The bench was
+       not edited.
+     - The bench's runs took 39.68 s in the grade's first whole sign-off,
+       beside the extra-rule run, and 28.19 to 31.32 s in the four runs of
+       release 1.2, two side by side; bench, gate simulation and mutants
+       passed in every run with no time-out (runs/grade-130-signoff.rst,
+       runs/release-3.rst).

@@ -8,17 +8,45 @@ from the die edge, and each has its 70 um bond pad on the outside. The core
 runs at 1.2 V and the pads at 3.3 V. The pins and registers are specified
 in the interface document, and the plan gives the internal structure.
 
-We hand over two builds. The signed-off build is the frozen design. The ECO
-build is the same layout with bit_lock made active-low by a metal-only
-change, described at the end. Both have the same pads, outline and views.
-The GDS that ships is the ECO build's, because the board expects the
-active-low lock. The signed-off build stays as the reference that the ECO
-is held to.
+The chip comes in two speed grades of the same RTL, pins, pads and
+outline: the 115 MHz grade (core_clk at 8.695 ns, release 1.1) and the
+130 MHz grade (core_clk at 7.692 ns). Each grade has a layout of its own,
+since the 130 MHz grade's flow places the four 512-word memories' read
+registers at their pin edge, clocks those memories earlier and repairs
+with more margin (runs/grade-130-closure-2.rst). Make builds the 115 MHz
+grade in build/ and the 130 MHz grade in build/grade_130/ (``GRADE=130``).
 
-These builds are of the 115 MHz grade, release 1.1. A 130 MHz grade of the
-same RTL, pins and outline is being prepared in build/grade_130/
-(``GRADE=130``). It is not signed off, and its views are not for
-integration yet.
+For each grade we hand over two builds. The signed-off build is the
+frozen design at that grade. The ECO build is the same layout with
+bit_lock made active-low by a metal-only change, described at the end.
+Both have the same pads, outline and views. The GDS that ships is the ECO
+build's, for both grades, because the board expects the active-low lock.
+The ECO is wired again on the 130 MHz grade's own routed database, not
+copied from the 115 MHz grade: the two layouts differ from the first
+layer up, so a metal change drawn for one would not fit the other. The
+signed-off build of each grade stays as the reference that its ECO is
+held to.
+
+=============  ===========================  ===========================================
+Grade          Sign-off configurations      GDS that ships
+=============  ===========================  ===========================================
+115 MHz        sirsalis, sirsalis_eco       build/eco/gds/sirsalis_chip.gds
+130 MHz        sirsalis_130,                build/grade_130/eco/gds/sirsalis_chip.gds
+               sirsalis_130_eco
+=============  ===========================  ===========================================
+
+Telling the grades apart
+------------------------
+
+Nothing on the pins tells the grades apart: they have the same function,
+registers and ID (0x5D31 at address 0x00), and the 130 MHz grade runs at
+115 MHz too. The grade is fixed by the mask set, and neither layout
+carries a drawn grade mark, so the package marking and the ordering code
+must carry it. A tester can screen a part for the 130 MHz grade by
+running the self-test and the workload at 7.692 ns, but a 115 MHz part
+that passes such a test is still a 115 MHz part, since it was not timed
+at that clock. The host must be told the grade by the board's
+configuration, not read it from the chip.
 
 Supplies
 --------
@@ -40,8 +68,15 @@ The timing views cover the core at 1.08, 1.2 and 1.32 V and the pads at
   the static drop was judged with all twelve feeding the ring.
 - The static drop limit is 2% of a rail at 1.25 times the power of the
   heaviest workload, which is 1.6% at the workload's own power. Sign-off
-  measured 57.6 mW for that workload, with a drop of 1.16% on VDD and 0.43%
-  on VSS (run release-1).
+  measured that workload, at the typical corner, as follows.
+
+  =======  =========  =============  =============  =====================
+  Grade    Power      Drop on VDD    Drop on VSS    Run
+  =======  =========  =============  =============  =====================
+  115 MHz  57.6 mW    1.16%          0.43%          release-2
+  130 MHz  65.2 mW    1.29%          0.49%          grade-130-signoff
+  =======  =========  =============  =============  =====================
+
 - The I/O cells join their four supply rails by abutment round the ring, so
   the I/O supply pads feed every pad driver.
 
@@ -91,7 +126,8 @@ bit port is timed against bit_clk as it leaves its own pad.
    * - bit_data[7:0], bit_valid, bit_lock
      - func, bist
      - bit_clk at its pin
-     - output 0 to 14 ns of the 34.8 ns period
+     - output 0 to 14 ns of the bit_clk period (34.78 ns at 115 MHz,
+       30.768 ns at 130 MHz)
      - 10 pF
    * - spi_mosi
      - func, bist
@@ -112,8 +148,9 @@ bit port is timed against bit_clk as it leaves its own pad.
    * - scan_en, scan_in[3:0], scan_out[3:0], bist_done, bist_fail
      - func, bist
      - core_clk
-     - input and output 0 to 4.35 ns, half the period. bist_done and
-       bist_fail are static and may take four core cycles.
+     - input and output 0 to half the period, 4.35 ns at 115 MHz and
+       3.85 ns at 130 MHz. bist_done and bist_fail are static and may take
+       four core cycles.
      - 10 pF
    * - rst_n
      - func, bist
@@ -138,21 +175,24 @@ spi_cs_n is high, so the SPI bus can be shared.
 Clocks
 ------
 
-==========  ========  ==================  =========  ===========  ================================
-Clock       Pad       func                bist       scan         Source
-==========  ========  ==================  =========  ===========  ================================
-core_clk    north     8.695 ns (115 MHz)  8.695 ns   40 ns        board
-smp_clk     west      40 ns, both edges   40 ns      core_clk     forwarded with the samples
-spi_sclk    north     100 ns (10 MHz)     100 ns     core_clk     SPI host, only inside frames
-bit_clk     east      34.78 ns            34.78 ns   160 ns       output, core_clk divided by 4
-==========  ========  ==================  =========  ===========  ================================
+==========  ========  =========================  =========  ===========  ================================
+Clock       Pad       func (115 MHz, 130 MHz)    bist       scan         Source
+==========  ========  =========================  =========  ===========  ================================
+core_clk    north     8.695 ns, 7.692 ns         as func    40 ns        board
+smp_clk     west      40 ns, both edges          40 ns      core_clk     forwarded with the samples
+spi_sclk    north     100 ns (10 MHz)            100 ns     core_clk     SPI host, only inside frames
+bit_clk     east      34.78 ns, 30.768 ns        as func    160 ns       output, core_clk divided by 4
+==========  ========  =========================  =========  ===========  ================================
 
 The three input clocks are asynchronous to each other. smp_clk may stop
 while no sample pair is in transfer. bit_clk is high for two core cycles
 and low for two, and before each byte one low phase is stretched by 0 to 3
 core cycles so that the byte leaves at its exact time. No half period is
-ever shorter than 17.39 ns, and the recorder samples the bit pins on the
-rising edge of bit_clk.
+ever shorter than two core cycles, 17.39 ns at 115 MHz and 15.38 ns at
+130 MHz, and the recorder samples the bit pins on the rising edge of
+bit_clk. At 40 core cycles a symbol the 115 MHz grade carries 5.75 Mb/s
+and the 130 MHz grade 6.5 Mb/s; the sample port, SPI and scan shift are
+the same for both.
 
 Resets
 ------
@@ -210,9 +250,9 @@ a solid and a column-striped data background. It is used as follows.
 
 - The host clears CTRL.run, and bist_en is raised. bist_en is synchronized
   to core_clk, so it can come from a tester or a board pin.
-- After about 10,240 core cycles (89 us at 115 MHz) bist_done rises, with
-  bist_fail high if any read was wrong. Both stay until bist_en falls, so a
-  tester can read them long after.
+- After about 10,240 core cycles (89 us at 115 MHz, 79 us at 130 MHz)
+  bist_done rises, with bist_fail high if any read was wrong. Both stay
+  until bist_en falls, so a tester can read them long after.
 - BIST_SIG0 to BIST_SIG9 give each macro's signature over SPI, as the
   interface document describes under "Self-test" and "Registers".
 - The test overwrites every macro, so the host loads the tables again
@@ -221,12 +261,24 @@ a solid and a column-striped data background. It is used as follows.
 Views
 -----
 
-``make views`` writes the signed-off build's views to build/views and the
-ECO build's to build/views_eco. Each timing model is written in a run of
-its own, with one corner's libraries loaded, since a model written with
-several corners loaded takes the slow delays for all of them. In the views
-of release-1, core_clk to bit_lock is 4.94 ns in the slow model and
-2.06 ns in the fast one.
+``make views`` writes the 115 MHz grade's views to build/views and its
+ECO build's to build/views_eco; ``make views GRADE=130`` writes the
+130 MHz grade's to build/grade_130/views and build/grade_130/views_eco.
+Each timing model is written in a run of its own, with one corner's
+libraries loaded, since a model written with several corners loaded takes
+the slow delays for all of them. core_clk to bit_lock, at the smallest
+load and slew of the tables:
+
+=========================  ===========  ===========
+Views                      Slow model   Fast model
+=========================  ===========  ===========
+115 MHz (release-1)        4.94 ns      2.06 ns
+130 MHz                    4.79 ns      2.11 ns
+130 MHz, ECO               5.11 ns      2.24 ns
+=========================  ===========  ===========
+
+Each grade's SDC files carry its own core period and the bounds derived
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +319,18 @@ are in the SDC of each mode and must be applied with the models. The bist
 mode times like func with bist_en high, and the scan mode is given by its
 SDC alone.
 
-The signed-off build comes from the frozen RTL through ``make gds``. It
-passed the whole sign-off and its release run in release-1, the run
-record of release 1.0.
+Each grade's signed-off build comes from the frozen RTL through
+``make gds`` (``make gds GRADE=130``). The 115 MHz grade passed the whole
+sign-off and its release run in release-1, the run record of release 1.0,
+and again in the later releases; the 130 MHz grade passed its first whole
+sign-off in runs/grade-130-signoff.rst and its release run in release 1.2
+(runs/release-3.rst).
 
 Design rules
 ------------
 
-Both GDS files pass the kit's main and density DRC rules in sign-off. The
+The GDS files of both grades pass the kit's main and density DRC rules in
+sign-off. The
 kit's bond pad on its I/O cell breaks the recommended rule Pad.fR, which
 sign-off notes. The kit's extra rules were run on the ECO's GDS in
 overlapping tiles (runs/extra-drc-3.rst), and they find two recommended
@@ -304,7 +360,16 @@ and a table of what must stay frozen.
 
 The ECO build's views are written by the same steps from the ECO's routed
 database. Its RTL is the frozen RTL with eco/bit_lock.patch applied. In
-the timing models the bit_lock arc grows by 33 ps at the slow corner and
-10 ps at the fast one, far inside the 14 ns budget of the bit port. The pad
-list is the same for both builds. The ECO build passed its whole sign-off
-and its release run in release-1.
+the 115 MHz grade's timing models the bit_lock arc grows by 33 ps at the
+slow corner and 10 ps at the fast one, far inside the 14 ns budget of the
+bit port. The pad list is the same for both builds. The ECO build passed
+its whole sign-off and its release run in release-1.
+
+The 130 MHz grade carries the same change, made by the same scripted ECO
+stage on the grade's own routed database, with its own sign-off
+configuration, signoff/sirsalis_130_eco.toml. There the spare inverter
+used is 14.4 um from the lock register, and the bit_lock arc grows by
+0.32 ns at the slow corner and 0.13 ns at the fast one; the bit port keeps
++1.031 ns of setup at sign-off. Its layers through Contact equal the
+grade's signed-off GDS, and it passed its whole sign-off
+(runs/grade-130-signoff.rst).

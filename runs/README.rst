@@ -270,6 +270,42 @@ not have yet.
      - \-
      - 0 (main rules, density), both builds
      - GDS and ECO GDS equal to release 1.1, 58 layers
+   * - `grade-130-closure-1 <grade-130-closure-1.rst>`_
+     - 029ffc8, 130 MHz grade
+     - global route and sign-off timing
+     - +0.402 at global route, -0.165 at sign-off
+     - -0.256 at sign-off
+     - +0.136
+     - \-
+     - \-
+     - 78,544 cells, 52.3%
+   * - `grade-130-closure-2 <grade-130-closure-2.rst>`_
+     - a41a8e5, 130 MHz grade
+     - global route and sign-off timing
+     - +0.305 at global route, +0.300 at sign-off
+     - 0
+     - +0.096
+     - \-
+     - \-
+     - 78,965 cells, 52.5%
+   * - `grade-130-signoff <grade-130-signoff.rst>`_
+     - f5fd50d, both builds
+     - whole sign-off, recorded
+     - +0.300
+     - 0
+     - +0.096
+     - \-
+     - 0 (main rules, density), both builds
+     - 66,113 cells from synthesis, 52.5%
+   * - `release-3 <release-3.rst>`_
+     - 1943859, all four levels
+     - release 1.2
+     - +0.743 and +0.300
+     - 0
+     - +0.136 and +0.096
+     - \-
+     - 0 (main rules, density), all four builds
+     - GDS equal to release 1.1 (115 MHz) and to grade-130-signoff's
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
