@@ -155,5 +155,12 @@ more, and the register file's read-back path +0.528 ns, with 120 fF at
 0.89 ns slew on its widest net.
 
 Hold at the fast corner fell from +0.136 to +0.096 ns. It is met. The
+earlier clock of the four 512-word memories costs hold on their read
+paths and gives it to their inputs. Timed in func at the fast corner with
+sign-off's fast-corner parasitics of release 1.2's layout (runs/release-3.rst,
+the same layout), their reads keep +2.132 to +2.153 ns of hold (ram_ref1
+the least) and their input pins +0.115 to +0.135 ns (ram_surv1 the least);
+sign-off's worst hold, +0.096 ns, is on ram_cos, which is clocked as
+before. The
 routed repair reads both corners with the slow corner's capacitance, so
 it sees hold 47 ps better than sign-off does.
