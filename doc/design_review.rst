@@ -461,8 +461,9 @@ against the plan and the requirements.
        clean but the noted Pad.fR markers, and the two flat sets without a
        result when stopped; it stands in signoff/pending as a fault of the
        tool.
-       The tiled run on the grade's ECO GDS had not ended at this
-       commit, so this case stays open for it.
+       The tiled run on the grade's ECO GDS found the same 9,906 markers
+       of two recommended pad rules as on the 115 MHz grade's, all in the
+       kit's cells.
    * - 40
      - The bench's runs take 36 to 39 s together at 7.692 ns against
        sign-off's 40 s, and more under load, and gate simulation and

@@ -333,8 +333,9 @@ The GDS files of both grades pass the kit's main and density DRC rules in
 sign-off. The
 kit's bond pad on its I/O cell breaks the recommended rule Pad.fR, which
 sign-off notes. The kit's extra rules were run on the ECO's GDS in
-overlapping tiles (runs/extra-drc-3.rst), and they find two recommended
-pad rules broken, both inside the kit's cells:
+overlapping tiles (runs/extra-drc-3.rst), and on the 130 MHz grade's
+ECO GDS too (runs/grade-130-signoff.rst). On both they find the same two
+recommended pad rules broken, both inside the kit's cells:
 
 * Pad.kR. Each bond pad holds 144 TopVia2 cuts under its opening.
 * Pad.d1R. The bond pad's opening lies 8.14 um from the Activ of the I/O

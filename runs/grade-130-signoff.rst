@@ -121,6 +121,20 @@ The kit's extra rules in tiles
 ------------------------------
 
 The tiled run of the kit's extra rules on the 130 MHz grade's ECO GDS
-(``make extra-drc-tiles GRADE=130``) was stopped once by the memory limit
-while the release ran, and started again at 08:06 with eight jobs; it had
-not ended at this commit (see runs/release-3.rst), so that item is open.
+(``make extra-drc-tiles GRADE=130``, the same deck, unchanged, on 24
+overlapping tiles and the seal ring whole) was stopped once by the memory
+limit while the release ran, and started again at 08:06 with eight jobs.
+It ended at 09:26; its longest tile took 3,265 s and the largest 4.7 GB.
+It gave the same markers as on the 115 MHz grade's ECO GDS
+(runs/extra-drc-3.rst), 9,906 in all::
+
+   rule Pad.d1R: 114 markers (114 in tiles)
+   rule Pad.kR: 9792 markers (9792 in tiles)
+   extra-drc-tiles: 9906 markers: FAIL
+
+Every marker touches the kit's bond pad cell and an I/O cell or I/O filler
+of the pad ring, which is the same in both grades: 144 Pad.kR markers on
+the TopVia2 cuts of each of the 68 bond pads, and 114 Pad.d1R markers
+where a bond pad's opening stands 8.14 um from the Activ of the I/O cell
+it abuts. None comes from the grade's own layout. Both are recommended
+rules, and neither is mended (see the README's weaknesses).
