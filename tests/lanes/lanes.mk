@@ -18,10 +18,14 @@ LANES_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(DESI
 LANES_RTL ?= $(RTL_FILES)
 LANES_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 
-# A run that fails with a row of its own in signoff/pending (its name, then
-# the period, as in 'lanes-3-acquire_odd-26 8.695 ns: ...') is a listed miss:
-# it still runs and prints its failure, but does not fail the target. A
-# listed run that passes fails the target, so that its row is removed.
+# A run with a row of its own in signoff/pending (its name, then the period,
+# as in 'lanes-3-acquire_odd-26 8.695 ns: ...') is a listed miss of the
+# acquisition time, with its figure X given as 'X symbol periods'. It passes
+# only when its first failure is the acquisition-time check at round(X) whole
+# symbols or fewer, and a second run at that count (+acquisition_symbols)
+# passes. The second run is needed because the bench stops at its first
+# failure, before the bytes after lock and the final state. A listed run that
+# passes at once fails the target, so that its row is removed.
 LANES_PENDING = signoff/pending
 
 # One lane has a slot of 74 cycles, so the runs that send 40 cycles a symbol
@@ -50,20 +54,37 @@ lane_count = $(word 1,$(subst -, ,$*))
 lane_test = $(word 2,$(subst -, ,$*))
 lane_cycles = $(word 3,$(subst -, ,$*))
 
+# Simulator call, log $(1), plusargs $(2)
+lane_sim = $(CURDIR)/$(GATE_SIM) sirsalis_tb $(LANES_SEED) --top lane_count -G MAC_LANES=$(lane_count) \
+  $(abspath $(LANES_RTL) $(LANES_BENCH) tests/lanes/lane_count.sv) $(GATE_MODELS) +test=$(lane_test) \
+  $(if $(lane_cycles),+symbol_cycles=$(lane_cycles)) +period_ns=$(LANES_PERIOD_NS) $(2) > $(1) 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1); then passed=1; else passed=0; fi
+
+# Listed acquisition-time miss
+define lane_listed_miss
+failure=$$(grep -m 1 'BENCH FAIL' run.log); echo "lanes-$*: $$failure"; \
+symbols=$$(sed -nE 's/.*: bit_lock rose after ([0-9]+) symbols, later than the stated .*/\1/p' <<< "$$failure"); \
+allowed=$$(grep -oE '[0-9][0-9,]*(\.[0-9]+)? symbol periods' <<< "$$listed" | head -1 | tr -d , | awk '{ print int($$1 + 0.5) }'); \
+if [ -z "$$allowed" ]; then echo "lanes-$*: no figure in symbol periods in its row of $(LANES_PENDING)"; exit 1; fi; \
+if [ -z "$$symbols" ]; then echo "lanes-$*: the first failure is not the acquisition time listed in $(LANES_PENDING)"; exit 1; fi; \
+if [ $$symbols -gt $$allowed ]; then echo "lanes-$*: bit_lock after $$symbols symbols, above the $$allowed of $(LANES_PENDING)"; exit 1; fi; \
+echo "lanes-$*: listed miss at $(LANES_PERIOD_NS) ns, $$symbols symbols against $$allowed in $(LANES_PENDING)"; \
+$(call lane_sim,after_miss.log,+acquisition_symbols=$$symbols); \
+if [ $$passed -eq 1 ]; then echo "lanes-$*: the rest of the run passes at +acquisition_symbols=$$symbols"; exit 0; fi; \
+echo "lanes-$*: the rest of the run fails at +acquisition_symbols=$$symbols:"; grep -E 'BENCH|rror' after_miss.log | head -5; exit 1
+endef
+
 $(LANE_TARGETS): lanes-%:
 	@rm -rf $(LANES_DIR)/$* && mkdir -p $(LANES_DIR)/$*/tests
 	$(if $(lane_cycles),cp -r tests/cases $(LANES_DIR)/$*/tests/cases && \
 	  sed -i "6s/.*/$$(printf '%04x' $$((64 * $(lane_cycles))))/" $(LANES_DIR)/$*/tests/cases/*/regs.hex,\
 	  ln -s $(CURDIR)/tests/cases $(LANES_DIR)/$*/tests/cases)
-	@cd $(LANES_DIR)/$* && $(CURDIR)/$(GATE_SIM) sirsalis_tb $(LANES_SEED) --top lane_count -G MAC_LANES=$(lane_count) \
-	  $(abspath $(LANES_RTL) $(LANES_BENCH) tests/lanes/lane_count.sv) $(GATE_MODELS) +test=$(lane_test) \
-	  $(if $(lane_cycles),+symbol_cycles=$(lane_cycles)) +period_ns=$(LANES_PERIOD_NS) > run.log 2>&1; status=$$?; \
+	@cd $(LANES_DIR)/$* && $(call lane_sim,run.log); \
 	  grep -E '^FIGURE' run.log | sed 's/^/lanes-$*: /'; \
-	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' run.log; then passed=1; else passed=0; fi; \
 	  listed=$$(awk -v key=lanes-$* -v period=$(LANES_PERIOD_NS) '$$1 == key && $$2 == period' $(CURDIR)/$(LANES_PENDING)); \
 	  if [ $$passed -eq 1 ] && [ -n "$$listed" ]; then echo "lanes-$*: passed at $(LANES_PERIOD_NS) ns but is listed in $(LANES_PENDING)"; exit 1; fi; \
 	  if [ $$passed -eq 1 ]; then exit 0; fi; \
-	  if [ -n "$$listed" ]; then echo "lanes-$*: listed miss at $(LANES_PERIOD_NS) ns: $$(grep -m 1 'BENCH FAIL' run.log)"; exit 0; fi; \
+	  if [ -n "$$listed" ]; then $(lane_listed_miss); fi; \
 	  grep -E 'BENCH|rror' run.log | head -5; tail -5 run.log; exit 1
 
 lanes-1: $(LANE_RUNS_1:%=lanes-1-%)
