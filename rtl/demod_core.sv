@@ -439,7 +439,6 @@ module demod_core #(
 
   // SAMPLE INPUT
   smp_capture u_smp_capture (
-    .smp_clk   (smp_clk_mux),
     .smp_clk_n (smp_clk_n_mux),
     .smp_rst_n (smp_rst_n),
     .smp_valid (smp_valid),
@@ -470,6 +469,7 @@ module demod_core #(
   ) u_sequencer (
     .clk            (core_clk),
     .rst_n          (dp_rst_n),
+    .phase_rst_n    (core_rst_n),
     .pair_valid     (pair_valid),
     .pair_data      (pair_data),
     .pair_stamp     (pair_stamp),

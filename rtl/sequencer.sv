@@ -4,6 +4,7 @@ module sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        phase_rst_n,     // core reset, not the datapath reset
 
   input  logic        run,
 
@@ -48,6 +49,8 @@ module sequencer #(
   logic        index_next;
   logic        sample_next;
   logic        drop_pending;
+  logic        drop_due;
+  logic        run_q;
   logic        held_valid;     // first pair of the next symbol
   logic [23:0] held_data;
   logic        started;
@@ -83,11 +86,12 @@ module sequencer #(
   end
 
   // PHASE BITS
+  // They are register bits, so a datapath reset keeps them.
   assign index_next  = phase_wr ? phase_wdata[0] : (index_phase_q ^ index_flip);
   assign sample_next = phase_wr ? phase_wdata[1] : (sample_phase_q ^ sample_flip);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge phase_rst_n) begin
+    if (!phase_rst_n) begin
       index_phase_q  <= 1'b0;
       sample_phase_q <= 1'b0;
     end else begin
@@ -118,21 +122,24 @@ module sequencer #(
   // PAIR ALIGNMENT
   // Symbols start on pairs whose parity, counted from the start of the run,
   // equals sample_phase. Each change of the bit therefore owes one dropped pair,
-  // and two changes before the drop cancel.
+  // and two changes before the drop cancel. A run starts in the first running
+  // cycle after a stop or a datapath reset, and owes a drop if the bit is set.
+  assign drop_due = run_q ? drop_pending : sample_phase_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_q        <= 1'b0;
       drop_pending <= 1'b0;
-    end else if (!run) begin
-      drop_pending <= sample_next;
     end else begin
-      drop_pending <= drop_pending ^ drop_now ^ sample_next ^ sample_phase_q;
+      run_q        <= run;
+      drop_pending <= drop_due ^ drop_now ^ sample_next ^ sample_phase_q;
     end
   end
 
   assign slot_due  = slot_cycle >= 7'(SLOT_CYCLES - 1);
-  assign drop_now  = run & drop_pending & (held_valid | pair_valid);
-  assign start_now = run & ~drop_pending & held_valid & pair_valid & slot_due;
-  assign take_now  = run & ~drop_pending & ~held_valid & pair_valid;
+  assign drop_now  = run & drop_due & (held_valid | pair_valid);
+  assign start_now = run & ~drop_due & held_valid & pair_valid & slot_due;
+  assign take_now  = run & ~drop_due & ~held_valid & pair_valid;
   assign pair_pop  = start_now | take_now | (drop_now & ~held_valid);
 
   // A drop with a held pair discards the held one and leaves the FIFO head.

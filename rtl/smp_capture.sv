@@ -1,6 +1,5 @@
 // Double-data-rate capture of the sample port into I/Q pairs.
 module smp_capture (
-  input  logic        smp_clk,
   input  logic        smp_clk_n,   // inverted ahead of the scan clock mux
   input  logic        smp_rst_n,
   input  logic        smp_valid,
@@ -11,8 +10,6 @@ module smp_capture (
 
   logic        valid_fall_q;
   logic [11:0] i_fall_q;
-  logic        wr_en_q;
-  logic [23:0] wr_data_q;
 
   // FALLING EDGE: I AND VALID
   always_ff @(posedge smp_clk_n or negedge smp_rst_n) begin
@@ -27,20 +24,10 @@ module smp_capture (
     i_fall_q <= smp_data;
   end
 
-  // RISING EDGE: Q AND THE PAIR
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      wr_en_q <= 1'b0;
-    end else begin
-      wr_en_q <= valid_fall_q;
-    end
-  end
-
-  always_ff @(posedge smp_clk) begin
-    wr_data_q <= {smp_data, i_fall_q};
-  end
-
-  assign wr_en   = wr_en_q;
-  assign wr_data = wr_data_q;
+  // RISING EDGE: Q INTO THE FIFO
+  // Q is not registered here: the FIFO word takes it at the edge that
+  // captures it, so that a pair is written before the clock may stop.
+  assign wr_en   = valid_fall_q;
+  assign wr_data = {smp_data, i_fall_q};
 
 endmodule

@@ -36,7 +36,6 @@ module fifo_tb;
   logic        overflow;
 
   smp_capture u_capture (
-    .smp_clk   (smp_clk),
     .smp_clk_n (~smp_clk),
     .smp_rst_n (smp_rst_n),
     .smp_valid (smp_valid),
