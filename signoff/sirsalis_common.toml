@@ -93,9 +93,18 @@ reason = "read data is held from before the acknowledge toggle until the next re
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "spi_cs_n", "u_core.spi_armed"]
-to = ["u_core.u_spi_slave.*", "u_core.spi_armed", "u_core.u_spi_cs_sync.meta_q", "u_core.u_spi_cs_sync.sync_q"]
+to = [
+  "u_core.u_spi_slave.stage", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in",
+  "u_core.u_spi_slave.is_read", "u_core.u_spi_slave.later_word", "u_core.u_spi_slave.word_addr",
+  "u_core.u_spi_slave.tx_shift", "u_core.u_spi_slave.miso_q",
+  "u_core.u_spi_slave.req_toggle", "u_core.u_spi_slave.req_kind", "u_core.u_spi_slave.req_addr",
+  "u_core.u_spi_slave.req_fetch_addr", "u_core.u_spi_slave.req_ahead", "u_core.u_spi_slave.req_wdata",
+  "u_core.u_spi_slave.u_ack_sync.meta_q", "u_core.u_spi_slave.u_ack_sync.sync_q",
+  "u_core.u_spi_slave.ack_seen", "u_core.u_spi_slave.rx_next",
+  "u_core.spi_armed", "u_core.u_spi_cs_sync.meta_q", "u_core.u_spi_cs_sync.sync_q",
+]
 modes = ["func", "bist"]
-reason = "spi_sclk runs only inside a frame, so the SPI registers leave reset with their clock stopped: the shifter when spi_cs_n falls at least 50 ns before the first edge, timed as recovery, and the link registers when rst_n rises, since no frame starts before spi_cs_n has been high. The chip select arms the port through the reset of its own synchronizer"
+reason = "spi_sclk may run while rst_n rises, since a frame may be under way and the bus may be shared, but whenever rst_n can rise each of these registers has its reset value on its D input. The shifter is still held in reset by spi_rst_n, because spi_cs_n is high or spi_armed is still 0, so no request is issued, and the core side's acknowledge toggle is still 0 under its own synchronized reset. The shifter leaves reset when spi_cs_n falls at least 50 ns before the first spi_sclk edge, timed as recovery. The chip select arms the port through the reset of its own synchronizer, whose first stage may then go metastable as any synchronizer's may, while its second stage and spi_armed hold their reset values on D"
 
 [[crossing]]
 scheme = "reset"
