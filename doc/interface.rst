@@ -122,8 +122,8 @@ cycles with two MAC lanes. A source that is faster still fills the 16-pair FIFO.
 pair that meets a full FIFO is dropped whole and STATUS.fifo_overflow is set. The
 FIFO never underflows, because a symbol starts only when two pairs are present.
 
-While CTRL.run is 0 the FIFO discards every pair it receives and sets no
-status.
+While CTRL.run is 0 the FIFO discards every pair it receives or holds, and
+sets no status.
 
 Bit port
 --------
@@ -179,6 +179,9 @@ before its time. A late byte is dropped, STATUS.late_byte is set, and the next b
 shown. So a LATENCY that is too small loses bytes visibly and never shifts the
 time tags.
 
+A symbol is decided only once the traceback has passed it, so the bytes of
+about the last 56 symbols of a stream leave only when later samples follow.
+
 Lock
 ~~~~
 
@@ -189,6 +192,13 @@ threshold. A window length of 0 turns the detector off. bit_lock follows the las
 window. When CTRL.acq_en is 1 and LOCK_WINDOW[15:8] windows in a row are
 unlocked, the detector flips the index phase, and at the next such event the
 sample phase, alternately. PHASE shows the bits.
+
+Symbol 0 after a datapath reset has no earlier best metric, so the first
+window holds the growth of symbols 1 to LOCK_WINDOW[7:0], and window w ends
+at symbol w times LOCK_WINDOW[7:0]. A flip at the end of a window that ends
+at symbol m takes effect from symbol m+4. A new length written while the
+demodulator runs applies to the window under way, which ends when its count
+reaches the new length, or after its 8-bit count wraps if it has passed it.
 
 Each flip with CTRL.adapt_en at 1 also restarts the taps in the first slot
 that starts after it, and overwrites what the host wrote. Flips are counted
@@ -267,7 +277,8 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
      - 0x0000
      - [0] fifo_overflow, [1] late_byte, [2] lock, [3] running, [4] win_err,
        [8] bist_done, [9] bist_fail. Bits 0, 1 and 4 are sticky and cleared
-       by writing 1.
+       by writing 1. Bit 3 is high while CTRL.run is 1 and CTRL.dp_reset
+       is 0.
    * - 0x03
      - PHASE
      - RW
@@ -335,7 +346,8 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
      - WIN_ADDR
      - RW
      - 0x0000
-     - [8:0] word address. A write also restarts the chunk count.
+     - [8:0] word address. A write also restarts the chunk count. The
+       address wraps to 0 after the last word of the selected memory.
    * - 0x12
      - WIN_DATA
      - RW
@@ -392,19 +404,30 @@ Memory window
 
 The window is served only while CTRL.run is 0. While the demodulator runs, a
 window write is dropped, a window read returns 0, and STATUS.win_err is set.
-So the host and the datapath never meet on a memory. A tap written through
+So the host and the datapath never meet on a memory. A dropped window access
+leaves WIN_ADDR and the chunk count as they were. A tap written through
 the window also clears that tap's extra fraction bits, so the filter uses
 exactly the written value. The host loads ram_ref0, ram_ref1, ram_cos,
 ram_sin and the taps after every power-up and after every self-test.
 
-The table layouts in ram_ref0 and ram_ref1 are as follows, with aidx = 0 to 3
-for the symbol values -3, -1, +1 and +3:
+The words of ram_ref0 and ram_ref1 hold I in bits 15:0 and Q in 31:16,
+Q1.15. The index aidx = 0 to 3 stands for the symbol values -3, -1, +1
+and +3. Sample k of symbol n lies at t = n + 1/4 + k/2 symbol periods,
+phi(t) is the phase of the exact signal, and theta(n) is the phase before
+symbol n. The tables are laid out as follows:
 
-* Pulse table: word 4 aidx + k holds the k-th of four T/2 coefficients of the
-  2T matched filter for a symbol of that value.
+* Pulse table: word 4 aidx + k holds 0.5 p(k), k = 0 to 3, for a symbol of
+  that value. p is the least-squares solution of smallest norm that fits,
+  over every history of three symbols at both index phases, exp(j phi(t))
+  at sample k (0 and 1) of symbol n as
+  exp(j theta(n)) p_n(k) + exp(j theta(n-1)) p_(n-1)(k+2), where p_n is the
+  pulse of symbol n's value and index. The system is rank-deficient, and
+  another solution of it reaches 3.6 and clips in Q1.15, after which the
+  trellis decodes wrongly.
 * Reference table: word 256 + 2 (16 aidx(n-2) + 4 aidx(n-1) + aidx(n)) + k
-  holds the k-th T/2 sample of symbol n's reference, given the values of
-  symbols n-2, n-1 and n. The table of symbol n's own index is used.
+  holds 0.5 exp(j(phi(t) - theta(n-2))) at sample k of symbol n, given the
+  values of symbols n-2, n-1 and n. The table of symbol n's own index is
+  used.
 
 Where requests meet
 -------------------
@@ -675,9 +698,9 @@ rising edge of core_clk that samples bist_en high as edge 1.
   fail flags are cleared.
 * At edge 10,248 bist_done rises, and bist_fail rises with it when any fail
   flag is set. bist_fail is never high while bist_done is low.
-* At the third edge after bist_en is first sampled low, bist_done and
-  bist_fail fall, and a test that has not finished stops. The next rise of
-  bist_en starts a new test at M0.
+* Counting the first edge that samples bist_en low as edge 1, bist_done and
+  bist_fail fall at edge 3, and a test that has not finished stops. The next
+  rise of bist_en starts a new test at M0.
 
 A change of bist_en close to an edge can take one cycle more through the
 synchronizer. STATUS bits 8 and 9 show bist_done and bist_fail. rst_n clears

@@ -419,13 +419,16 @@ and the seven after it do not adapt, because the errors that reach their
 updates belong to symbols filtered before the restart (the adaptation loop
 is 8 slots).
 
-A flip that ends a window at the ACS of symbol m takes effect in slot m+3,
-the ACS slot of the chart. Symbol m+4 is then the first with the new phase,
-and slot m+4 restarts the taps. The decision word comes in cycle 47 of the
-branch metric slot m+2, so it falls in slot m+3 only while slots are shorter
-than about 48 cycles. Like the remodulator's tentative decision, the flip
-carries the low bits of m, and ``sequencer`` holds one that comes early until
-slot m+3 starts. The timing is therefore the same at every symbol rate.
+Symbol 0 after a datapath reset has no earlier best metric, so the first
+window holds the growth of symbols 1 to LOCK_WINDOW[7:0], and window w ends
+with the ACS of symbol w times LOCK_WINDOW[7:0]. A flip that ends a window
+at the ACS of symbol m takes effect in slot m+3, the ACS slot of the chart.
+Symbol m+4 is then the first with the new phase, and slot m+4 restarts the
+taps. The decision word comes in cycle 47 of the branch metric slot m+2, so
+it falls in slot m+3 only while slots are shorter than about 48 cycles. Like
+the remodulator's tentative decision, the flip carries the low bits of m,
+and ``sequencer`` holds one that comes early until slot m+3 starts. The
+timing is therefore the same at every symbol rate.
 
 Each step lasts LOCK_WINDOW[15:8] windows, so one pass of the search takes
 8 x 2 x 255 = 4,080 symbols at the reset values, which at the rated rate is
