@@ -175,14 +175,14 @@ spi_cs_n is high, so the SPI bus can be shared.
 Clocks
 ------
 
-==========  ========  =========================  =========  ===========  ================================
+==========  ========  =========================  =========  ===========  ============================================
 Clock       Pad       func (115 MHz, 130 MHz)    bist       scan         Source
-==========  ========  =========================  =========  ===========  ================================
+==========  ========  =========================  =========  ===========  ============================================
 core_clk    north     8.695 ns, 7.692 ns         as func    40 ns        board
 smp_clk     west      40 ns, both edges          40 ns      core_clk     forwarded with the samples
-spi_sclk    north     100 ns (10 MHz)            100 ns     core_clk     SPI host, only inside frames
+spi_sclk    north     100 ns (10 MHz)            100 ns     core_clk     SPI host, may run outside this chip's frames
 bit_clk     east      34.78 ns, 30.768 ns        as func    160 ns       output, core_clk divided by 4
-==========  ========  =========================  =========  ===========  ================================
+==========  ========  =========================  =========  ===========  ============================================
 
 The three input clocks are asynchronous to each other. smp_clk may stop
 while no sample pair is in transfer. bit_clk is high for two core cycles

@@ -330,8 +330,9 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
      - Carrier offset as the loop's integral, signed, in 2^-24 cycles per
        T/2 sample and saturated to 16 bits. An offset of f Hz at a symbol
        rate of R reads round(2^23 f / R), 0.343 Hz per LSB at 2.875 Msym/s.
-       After lock within the pull-in range it lies within 512 of that
-       value. It reads 0 while carrier_en is 0.
+       For an offset within the pull-in range it wanders while the search
+       is unlocked, and settles within 512 of that value about 600 symbols
+       after lock. It reads 0 while carrier_en is 0.
    * - 0x0C
      - SYMBOLS
      - RO

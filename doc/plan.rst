@@ -623,8 +623,8 @@ first three release two edges of their clock after the source.
 - ``smp_rst_n`` has the same source through ``reset_sync`` on the sample
   clock after its mux, and clears the capture and the FIFO write side.
 - ``spi_rst_n`` is rst_n AND (NOT spi_cs_n OR test_mode) AND (spi_armed OR
-  test_mode). It resets the SPI shifter directly, because its clock runs
-  only inside frames. spi_armed is set once spi_cs_n has been seen high
+  test_mode). It resets the SPI shifter directly, because its clock need
+  not run between frames. spi_armed is set once spi_cs_n has been seen high
   after a core reset, so a frame already under way at release is ignored.
 
 The divider and the bit pins sit on ``core_rst_n``. A datapath reset
