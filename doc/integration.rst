@@ -184,8 +184,11 @@ spi_sclk    north     100 ns (10 MHz)            100 ns     core_clk     SPI hos
 bit_clk     east      34.78 ns, 30.768 ns        as func    160 ns       output, core_clk divided by 4
 ==========  ========  =========================  =========  ===========  ============================================
 
-The three input clocks are asynchronous to each other. smp_clk may stop
-while no sample pair is in transfer. bit_clk is high for two core cycles
+The three input clocks are asynchronous to each other. smp_clk may stop,
+high or low, once the rising edge that captures the last pair's Q has
+passed, and a stop does not move the release of any byte. A byte leaves
+LATENCY core cycles plus the pointer synchronizer's 2 to 3 core cycles
+after the edge that captures its stamp pair's Q. bit_clk is high for two core cycles
 and low for two, and before each byte one low phase is stretched by 0 to 3
 core cycles so that the byte leaves at its exact time. No half period is
 ever shorter than two core cycles, 17.39 ns at 115 MHz and 15.38 ns at

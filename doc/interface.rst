@@ -111,9 +111,10 @@ The source launches I(n) and smp_valid with the rising edge of smp_clk and
 Q(n) with the following falling edge. Data changes 0 to 9 ns after the edge
 that launches it and is captured on the next edge, 20 ns later at 25 MHz. The
 chip captures I(n) and smp_valid on the falling edge and Q(n) on the next
-rising edge. A pair (I(n), Q(n)) enters the sample FIFO when the captured
-smp_valid was 1. smp_valid may be low in any pattern. smp_clk may stop while
-no pair is being transferred.
+rising edge. A pair (I(n), Q(n)) enters the sample FIFO at the rising edge
+that captures Q(n), when the captured smp_valid was 1, and has been
+transferred once that edge has passed. smp_valid may be low in any pattern.
+smp_clk may stop, high or low, while no pair is being transferred.
 
 Two pairs make one symbol, at T/2 spacing. The rated input is a symbol in 40 core
 cycles, 5.75 Mb/s at 115 MHz and 6.5 Mb/s at 130 MHz. The chip sustains the rated
@@ -155,7 +156,8 @@ Release time
 ~~~~~~~~~~~~
 
 Each pair is stamped with a 16-bit core cycle count, taken when the FIFO's
-write pointer for that pair is seen in the core domain. A symbol carries the
+write pointer for that pair is seen in the core domain, two to three core
+cycles after the rising edge of smp_clk that captures its Q. A symbol carries the
 stamp of its second pair. A byte is released at the stamp of its last symbol
 plus LATENCY, in core cycles, modulo 2^16. Its bits appear at the pins at the
 bit_clk falling edge of that core cycle. To make that edge fall exactly there,
@@ -164,12 +166,25 @@ the byte. It never shortens a phase, so every half period is at least two
 core cycles. Between bytes bit_clk runs at exactly core_clk/4. Bytes are at
 least 112 core cycles apart at the rated rate.
 
-The latency from a sample at its pin to its bits at the pins is then LATENCY
-plus a fixed offset of the capture and synchronizer path, constant to one core
-cycle. The host sets LATENCY for the symbol rate so that every byte is decided
-before its release time. The plan derives the value: 2,900 cycles is 72.5
-symbol periods at the rated rate, and the latency at the pins stays below
-the limit of 80 symbol periods.
+From the edge that captures the stamp pair's Q to the byte at the pins the
+latency is then LATENCY plus the synchronizer's offset, constant to one core
+cycle. The bench measures this offset as 2.3 to 3.3 core cycles at 115 MHz
+and 2.0 to 3.0 at 130 MHz (run signoff-4). With smp_valid in bursts only the
+stamp pair keeps this latency, since the other pairs of a byte may arrive
+earlier. The start taps delay the stream by four symbols, so the bits released
+at a byte's stamp are those of the four symbols before the stamp's. At a
+steady rate the first pair of the byte's last symbol is captured 4.5 symbol
+periods before the stamp pair, and that of its first symbol 7.5 symbol
+periods before. Counted from a symbol's first pair, the latency is therefore
+LATENCY plus the offset plus 4.5 to 7.5 symbol periods, by the symbol's
+place in its byte.
+
+The host sets LATENCY for the symbol rate so that every byte is decided
+before its release time. The plan derives the value. At the reset value of
+2,900 cycles (72.5 symbol periods at the rated rate) the last symbol of a
+byte leaves 77.1 symbol periods after its first pair and the first symbol
+80.1. A LATENCY of at most 2,896 cycles at the rated rate keeps every
+symbol within 80 symbol periods.
 
 A byte that is decided after its release time is late. The test is wrap-safe:
 a byte is late when (now - due) modulo 2^16 lies in 1 to 32767. A byte that
@@ -284,8 +299,12 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
      - RW
      - 0x0000
      - [0] index_phase: symbol n uses h = 4/16 when n + index_phase is even.
-       [1] sample_phase: a change of this bit drops one pair, so symbols
-       start one T/2 later. The lock detector toggles both.
+       [1] sample_phase: symbols start on pairs whose parity, counted from
+       the start of the run, equals this bit, so a change drops one pair
+       and symbols start one T/2 later. A run starts when CTRL.run is set or
+       a datapath reset ends, whether CTRL.run was 0 or 1 during it. The
+       lock detector toggles both bits. A datapath reset keeps them, and
+       they take writes while it is set.
    * - 0x04
      - MU
      - RW

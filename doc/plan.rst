@@ -241,9 +241,11 @@ Latency
 -------
 
 The release rule is given in the interface document under "Release time".
-Only the capture and the pointer synchronizer lie before the stamp. They add
-a fixed offset of about one sample clock period and two to three core
-cycles. The core edge on which the pointer is first seen makes this offset
+Only the capture and the pointer synchronizer lie before the stamp. The FIFO
+takes a pair at the edge that captures its Q, so they add a fixed offset of
+two to three core cycles, measured as 2.3 to 3.3 at 115 MHz and 2.0 to 3.0
+at 130 MHz (run signoff-4). A stop of smp_clk after a pair has been
+transferred therefore moves no stamp. The core edge on which the pointer is first seen makes this offset
 vary by less than one core cycle, and the rest of the path is counted in
 whole core cycles from the stamp. FIFO queueing, the slot's position and
 the traceback block therefore never show at the pins.
@@ -254,9 +256,15 @@ core cycles, so a byte must be at the head of the release queue at least
 four cycles before it is due. A byte that arrives later counts as late.
 
 The budget below runs from the stamp of a byte's last symbol to its release
-at the rated 40 cycles a symbol, and then adds the capture ahead of the
+at the rated 40 cycles a symbol, and then adds what lies ahead of the
 stamp. The worst byte is the first of a traceback block, whose last symbol
-needs four more symbols to close the block.
+needs four more symbols to close the block. The start taps delay the stream
+by four symbols (the centre tap 8 of 24 at T/2), so the bits released at a
+stamp belong to the four symbols before the stamp's symbol. At a steady
+rate the first pair of the byte's last symbol comes 9 pairs, 4.5 symbol
+periods, before the stamp pair, and that of its first symbol 7.5 symbol
+periods before. With smp_valid in bursts the pairs ahead of the stamp pair
+may come earlier, and only the stamp pair keeps a constant latency.
 
 ====================================================================  ==============
 Term                                                                  Symbol periods
@@ -271,21 +279,27 @@ Decision time                                                         57.4
 FIFO backlog after a burst, 8 symbols of 38 cycles                    7.6
 Margin                                                                7.5
 LATENCY, 2,900 cycles                                                 72.5
-Capture and pointer synchronizer, outside LATENCY                     0.2
-Latency at the pins                                                   72.7
+Pointer synchronizer, outside LATENCY                                 0.1
+Latency from the stamp pair                                           72.6
+Equalizer delay, first pair of the byte's last symbol to the stamp    4.5
+Latency from the first pair of the byte's last symbol                 77.1
+Three more symbols to the first pair of the byte's first symbol       3
+Latency from the first pair of the byte's first symbol                80.1
 ====================================================================  ==============
 
-This leaves 7.3 symbol periods below the limit of 80. The budget is the
-same at both grades, because every term is counted in symbol periods of 40
-core cycles or in core cycles. Only the capture ahead of the stamp is one
-sample clock period of 40 ns, which stays 0.2 symbol periods at 130 MHz. For
-another symbol rate we set LATENCY to 72.5 symbol periods in core cycles,
-which is 72.5 times the core clock divided by the symbol rate. The decision
-time grows with the symbol period, while the traceback run and the backlog
-are counted in core cycles, so the margin grows at lower rates. The 16-bit
-register limits the setting to 65,535 cycles, a symbol period of at most
-903 core cycles, which is a symbol rate of at least 0.128 Msymbol/s at
-115 MHz and 0.144 Msymbol/s at 130 MHz. The wrap-safe late test holds
+At the reset value of LATENCY the byte's last symbol leaves 2.9 symbol
+periods below the limit of 80, but its first symbol leaves 0.1 above it.
+A LATENCY of 72 symbol periods (2,880 cycles) keeps every symbol 0.4
+below the limit and leaves 7.0 of margin in the decision budget. The budget
+is the same at both grades, because every term is counted in symbol periods
+of 40 core cycles or in core cycles. For another symbol rate we set LATENCY
+to 72 symbol periods in core cycles, which is 72 times the core clock
+divided by the symbol rate. The decision time grows with the symbol
+period, while the traceback run and the backlog are counted in core cycles,
+so the margin grows at lower rates. The 16-bit register limits the setting
+to 65,535 cycles, a symbol period of at most 910 core cycles, which is a
+symbol rate of at least 0.126 Msymbol/s at 115 MHz and 0.143 Msymbol/s at
+130 MHz. The wrap-safe late test holds
 while LATENCY exceeds the decision time by less than 2^15 cycles. The bench
 cases use 64 symbol periods, which covers their bursts of up to 6 pairs but
 not a full FIFO.
