@@ -350,22 +350,25 @@ the released design and the macros' timing views.
      - Every bench run passes at 7.692 ns on the unchanged RTL and gives
        release 1.1's figures at 8.695 ns, the function checks pass at both,
        and a run at 7.692 ns with the source at the 115 MHz pace fails
-       (runs/bench-3.rst). CI runs the 130 MHz grade's bench. The lane
-       runs at 8.695 ns keep one listed miss.
+       (runs/bench-3.rst). CI runs the 130 MHz grade's bench. Every lane
+       run passes at both periods (runs/signoff-4.rst).
    * - 33
      - A timing change in the shared RTL would give the 115 MHz build a new
        netlist and layout under the same name, so make would no longer
        rebuild the database on which the lock-polarity ECO was signed off.
      - Serious
-     - The RTL is shared and unchanged. What the 130 MHz grade changes sits
+     - The RTL is shared by both grades. What the 130 MHz grade changes sits
        in per-grade files whose default is the 115 MHz grade: its core
        period (constraints/grade_130.sdc), its design file, its sign-off
        configurations and its build tree (build/grade_130). The ECO patch
        applies to both grades.
-     - The 115 MHz build from a clean checkout has the GDS of release 1.1
+     - The 115 MHz build from a clean checkout had the GDS of release 1.1
        on all 58 layers, and its ECO's GDS too (``make same-gds``,
        runs/grades-1.rst). Sign-off gave SIGNOFF PASS on both configurations
-       of the 115 MHz grade, with every recorded figure again.
+       of the 115 MHz grade, with every recorded figure again. The RTL
+       changes of cases 41 and 42 then gave both grades a new layout on
+       purpose, and each ECO was wired again on its grade's new database
+       (runs/signoff-4.rst).
    * - 34
      - Both grades' configurations would read mode SDC files that create
        core_clk at 8.695 ns and hold seven bounds at 8.695 ns, and included
@@ -479,3 +482,71 @@ against the plan and the requirements.
        release 1.2, two side by side; bench, gate simulation and mutants
        passed in every run with no time-out (runs/grade-130-signoff.rst,
        runs/release-3.rst).
+
+After release 1.2
+-----------------
+
+These cases were found by working cases of the interface through the
+released RTL and by reading the project's own checks and waivers against
+what they claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - With CTRL.run at 0, PHASE written 0x0003 reads 0x0000 after a
+       datapath reset, and a PHASE write made during the reset is lost,
+       although registers keep running. A host that sets the index and
+       sample phase of a stream and then resets the datapath demodulates
+       at the wrong index parity.
+     - Serious
+     - The two PHASE bits are on the core reset. A run starts in the first
+       running cycle after a stop or a datapath reset, and then owes a
+       dropped pair when sample_phase is set, whether CTRL.run was 0 or 1
+       during the reset.
+     - Bench run ``resets``: PHASE nonzero across the datapath reset in
+       mid-traffic, and a section that writes PHASE during the reset and
+       checks the first pair of symbol 0 with CTRL.run at 0 and at 1. It
+       fails on the released RTL and on a sequencer without the run start
+       (runs/signoff-4.rst).
+   * - 42
+     - The last pair of a burst entered the FIFO only at the rising edge
+       after the one that captured its Q. With smp_clk stopped after that
+       edge, SYMBOLS stays 0 where 1 is due, and the stamp and release of
+       the pair's byte move by the whole stop (a spread of 53.64 core
+       cycles in slow_bursty with stops).
+     - Serious
+     - The FIFO word and write pointer take the pair at the edge that
+       captures Q. The capture offset falls to the synchronizer's 2 to 3
+       core cycles.
+     - Bench run ``overflow`` stops smp_clk high and low after a pair and
+       reads SYMBOLS, and ``slow_bursty`` stops it between bursts with a
+       latency spread of 1 core cycle. Both fail on the released RTL
+       (runs/signoff-4.rst).
+   * - 43
+     - A lane-count run listed in signoff/pending passed on any bench
+       failure, and the bench stops at its first failure, so a decoding,
+       tap or NCO fault at three lanes and 26 cycles a symbol went unseen.
+     - Serious
+     - A listed run passes only when its first failure is the
+       acquisition-time check at no more whole symbols than its row's
+       figure, and a second run at that count passes the rest.
+     - A changed expected symbol, a lower figure in the row and a wrong
+       byte after the lock each fail ``make lanes-3-acquire_odd-26``
+       (runs/signoff-4.rst). With the FIFO change the run passes at the
+       stated time, and its row was removed.
+   * - 44
+     - The waiver of the SPI reset crossing gave a false reason (spi_sclk
+       runs only inside frames) and covered every register of the SPI
+       slave.
+     - Minor
+     - The waiver gives the true reason, reset values on the D inputs
+       whenever rst_n can rise, and names the shifter, the link
+       registers and the arming flops alone.
+     - Sign-off's crossings check on all four levels (runs/signoff-4.rst).

@@ -9,15 +9,15 @@ runs at 1.2 V and the pads at 3.3 V. The pins and registers are specified
 in the interface document, and the plan gives the internal structure.
 
 The chip comes in two speed grades of the same RTL, pins, pads and
-outline: the 115 MHz grade (core_clk at 8.695 ns, release 1.1) and the
-130 MHz grade (core_clk at 7.692 ns). Each grade has a layout of its own,
+outline: the 115 MHz grade (core_clk at 8.695 ns) and the 130 MHz grade
+(core_clk at 7.692 ns). Each grade has a layout of its own,
 since the 130 MHz grade's flow places the four 512-word memories' read
 registers at their pin edge, clocks those memories earlier and repairs
 with more margin (runs/grade-130-closure-2.rst). Make builds the 115 MHz
 grade in build/ and the 130 MHz grade in build/grade_130/ (``GRADE=130``).
 
 For each grade we hand over two builds. The signed-off build is the
-frozen design at that grade. The ECO build is the same layout with
+design at that grade. The ECO build is the same layout with
 bit_lock made active-low by a metal-only change, described at the end.
 Both have the same pads, outline and views. The GDS that ships is the ECO
 build's, for both grades, because the board expects the active-low lock.
@@ -322,12 +322,11 @@ are in the SDC of each mode and must be applied with the models. The bist
 mode times like func with bist_en high, and the scan mode is given by its
 SDC alone.
 
-Each grade's signed-off build comes from the frozen RTL through
-``make gds`` (``make gds GRADE=130``). The 115 MHz grade passed the whole
-sign-off and its release run in release-1, the run record of release 1.0,
-and again in the later releases; the 130 MHz grade passed its first whole
-sign-off in runs/grade-130-signoff.rst and its release run in release 1.2
-(runs/release-3.rst).
+Each grade's signed-off build comes from the RTL through ``make gds``
+(``make gds GRADE=130``). Both grades and their ECOs passed the whole
+sign-off on the layouts of commit a55206f (runs/signoff-4.rst). The last
+release run at the release bars is release 1.2's (runs/release-3.rst),
+whose layouts predate the RTL changes of that commit.
 
 Design rules
 ------------
@@ -363,17 +362,19 @@ sign-off configuration, signoff/sirsalis_eco.toml, with the same limits
 and a table of what must stay frozen.
 
 The ECO build's views are written by the same steps from the ECO's routed
-database. Its RTL is the frozen RTL with eco/bit_lock.patch applied. In
-the 115 MHz grade's timing models the bit_lock arc grows by 33 ps at the
-slow corner and 10 ps at the fast one, far inside the 14 ns budget of the
-bit port. The pad list is the same for both builds. The ECO build passed
-its whole sign-off and its release run in release-1.
+database. Its RTL is the RTL with eco/bit_lock.patch applied. The pad
+list is the same for both builds. On the layouts of commit a55206f the
+spare inverter used stands 15.8 um from the lock register, and the ECO
+build passed its whole sign-off (runs/signoff-4.rst). In the 115 MHz
+grade's timing models the bit_lock arc grows by up to 66 ps at the slow
+corner and 29 ps at the fast one, far inside the 14 ns budget of the bit
+port.
 
 The 130 MHz grade carries the same change, made by the same scripted ECO
 stage on the grade's own routed database, with its own sign-off
-configuration, signoff/sirsalis_130_eco.toml. There the spare inverter
-used is 14.4 um from the lock register, and the bit_lock arc grows by
-0.32 ns at the slow corner and 0.13 ns at the fast one; the bit port keeps
-+1.031 ns of setup at sign-off. Its layers through Contact equal the
-grade's signed-off GDS, and it passed its whole sign-off
-(runs/grade-130-signoff.rst).
+configuration, signoff/sirsalis_130_eco.toml. On the layouts of commit
+a55206f the spare inverter used is 13.3 um from the lock register, and
+the bit_lock arc grows by up to 0.21 ns at the slow corner and 83 ps at
+the fast one. The bit port keeps +1.401 ns of setup on bit_lock at
+sign-off. Its layers through Contact equal the grade's signed-off GDS,
+and it passed its whole sign-off (runs/signoff-4.rst).

@@ -227,13 +227,12 @@ remodulator's check of the loop holds in every run.
 =========  =============  ==========  ======  ===============  ======================
 MAC_LANES  Slot (cycles)  Rated run   Cells   latency_symbols  latency_spread_cycles
 =========  =============  ==========  ======  ===============  ======================
-1          74             76 cycles   59,091  64.17            1
-2          38             40 cycles   65,160  64.26            1
-3          26             28 cycles   68,453  64.34, 64.35     1
+1          74             76 cycles   59,091  64.11, 64.10     1
+2          38             40 cycles   65,160  64.14, 64.13     1
+3          26             28 cycles   68,453  64.18, 64.16     1
 =========  =============  ==========  ======  ===============  ======================
 
-The latency figures come from run bench-3, at 115 MHz and, where they
-differ, at 130 MHz. The cell counts come from synthesis of the full chip.
+The latency figures come from run signoff-4, at 115 MHz and 130 MHz. The cell counts come from synthesis of the full chip.
 The two-lane netlist is the same with and without the three-lane product
 order.
 
