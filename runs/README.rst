@@ -306,6 +306,15 @@ not have yet.
      - \-
      - 0 (main rules, density), all four builds
      - GDS equal to release 1.1 (115 MHz) and to grade-130-signoff's
+   * - `signoff-4 <signoff-4.rst>`_
+     - a55206f, all four levels
+     - whole sign-off, recorded
+     - +0.807 and +0.393
+     - 0
+     - +0.128 and +0.114
+     - 7 and 1 gcell edges
+     - 0 (main rules, density), all four builds
+     - 65,160 and 66,132 cells from synthesis, 52.1% and 52.5%
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
