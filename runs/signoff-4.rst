@@ -177,6 +177,14 @@ every level: "not a full proof: 565 of 31559 compare points rest on
 rotated values. Its equivalence check proved the placed and routed
 netlists against the synthesized ones.
 
+The project's own equivalence job proved the 130 MHz grade's placed
+netlist equal to its RTL after the runs (``make equiv GRADE=130``, 21:22
+to 21:51): the synthesized netlist against the RTL only in the attempt
+with the full budget, after 1,722 of its 1,800 s, while seven short
+attempts ended inconclusive on 5,596 compare points of bm_unit, and the
+placed netlist against the synthesized one in 1 s. CI proved the 115 MHz
+grade's in 17 s.
+
 The kit's extra rules
 ---------------------
 
@@ -203,5 +211,4 @@ Not run
   1.2's layouts, whose pad ring, where every marker lay, is unchanged.
 * ``make same-gds`` has no reference for the new layouts. It compared
   the 115 MHz grade with release 1.1 up to commit 1943859.
-* The 130 MHz grade's own equivalence job (``make equiv GRADE=130``)
-  was not run; CI runs the job for the 115 MHz grade.
+
