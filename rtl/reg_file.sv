@@ -78,7 +78,7 @@ module reg_file #(
   localparam logic [6:0] ADDR_BIST_SIG0   = 7'h14;
 
   localparam logic [15:0] CHIP_ID            = 16'h5D31;
-  localparam logic [15:0] LATENCY_RESET      = 16'd2900;
+  localparam logic [15:0] LATENCY_RESET      = 16'd2880;
   localparam logic [15:0] LOCK_THRESH_RESET  = 16'd1850;
   localparam logic [15:0] LOCK_WINDOW_RESET  = 16'h02FF;
   localparam logic [7:0]  SLOT_CYCLES        = 8'(72 / MAC_LANES + 2);
