@@ -550,3 +550,25 @@ what they claim.
        whenever rst_n can rise, and names the shifter, the link
        registers and the arming flops alone.
      - Sign-off's crossings check on all four levels (runs/signoff-4.rst).
+   * - 45
+     - At the reset LATENCY of 2,900 cycles the bits of a byte's first
+       symbol left 80.06 symbol periods after that symbol's first pair at
+       the rated rate. The budget behind the reset value was counted from
+       the stamp pair and left out the start taps' four symbols and the
+       three symbols of a byte ahead of its last.
+     - Serious
+     - LATENCY resets to 2,880 cycles, 72 symbol periods at the rated
+       rate. The plan's budget runs to the first pair of a byte's first
+       symbol (79.6) and keeps 7.0 symbol periods of margin.
+     - The workload run leaves LATENCY at its reset value and fails above
+       80 symbol periods from a byte's first pair. It fails on the
+       released RTL with 80.25 and passes with 79.75 (runs/signoff-5.rst).
+   * - 46
+     - ``FIGURE latency_symbols`` was taken from the stamp pair, 7.5 symbol
+       periods after the first pair of a byte's first symbol, so the goal
+       of at most 80 passed bits that left up to 87.5 symbol periods after
+       their samples.
+     - Serious
+     - The figure is taken from the first pair of a byte's first symbol.
+       The spread stays counted from the stamp pair.
+     - Sign-off's bench goal on all four levels (runs/signoff-5.rst).

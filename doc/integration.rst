@@ -187,9 +187,9 @@ bit_clk     east      34.78 ns, 30.768 ns        as func    160 ns       output,
 The three input clocks are asynchronous to each other. smp_clk may stop,
 high or low, once the rising edge that captures the last pair's Q has
 passed, and a stop does not move the release of any byte. A byte leaves
-LATENCY core cycles plus the pointer synchronizer's 2 to 3 core cycles
-after the edge that captures its stamp pair's Q. bit_clk is high for two core cycles
-and low for two, and before each byte one low phase is stretched by 0 to 3
+at a fixed latency after the edge that captures its stamp pair's Q, which
+the interface gives under "Release time". bit_clk is high for two core
+cycles and low for two, and before each byte one low phase is stretched by 0 to 3
 core cycles so that the byte leaves at its exact time. No half period is
 ever shorter than two core cycles, 17.39 ns at 115 MHz and 15.38 ns at
 130 MHz, and the recorder samples the bit pins on the rising edge of

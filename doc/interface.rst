@@ -156,8 +156,7 @@ Release time
 ~~~~~~~~~~~~
 
 Each pair is stamped with a 16-bit core cycle count, taken when the FIFO's
-write pointer for that pair is seen in the core domain, two to three core
-cycles after the rising edge of smp_clk that captures its Q. A symbol carries the
+write pointer for that pair is seen in the core domain. A symbol carries the
 stamp of its second pair. A byte is released at the stamp of its last symbol
 plus LATENCY, in core cycles, modulo 2^16. Its bits appear at the pins at the
 bit_clk falling edge of that core cycle. To make that edge fall exactly there,
@@ -166,10 +165,11 @@ the byte. It never shortens a phase, so every half period is at least two
 core cycles. Between bytes bit_clk runs at exactly core_clk/4. Bytes are at
 least 112 core cycles apart at the rated rate.
 
-From the edge that captures the stamp pair's Q to the byte at the pins the
-latency is then LATENCY plus the synchronizer's offset, constant to one core
-cycle. The bench measures this offset as 2.3 to 3.3 core cycles at 115 MHz
-and 2.0 to 3.0 at 130 MHz (run signoff-4). With smp_valid in bursts only the
+From the rising edge of smp_clk that captures the stamp pair's Q to the
+bit_clk falling edge that presents the byte, the latency is LATENCY plus
+2.0 to 3.0 core cycles, the pointer synchronizer's offset, so it is
+constant to one core cycle. The bench's workload run measures this range
+at both grades (run signoff-5). With smp_valid in bursts only the
 stamp pair keeps this latency, since the other pairs of a byte may arrive
 earlier. The start taps delay the stream by four symbols, so the bits released
 at a byte's stamp are those of the four symbols before the stamp's. At a
@@ -180,11 +180,10 @@ LATENCY plus the offset plus 4.5 to 7.5 symbol periods, by the symbol's
 place in its byte.
 
 The host sets LATENCY for the symbol rate so that every byte is decided
-before its release time. The plan derives the value. At the reset value of
-2,900 cycles (72.5 symbol periods at the rated rate) the last symbol of a
-byte leaves 77.1 symbol periods after its first pair and the first symbol
-80.1. A LATENCY of at most 2,896 cycles at the rated rate keeps every
-symbol within 80 symbol periods.
+before its release time. The plan derives the value. The reset value of
+2,880 cycles is 72 symbol periods at the rated rate, at which the last
+symbol of a byte leaves 76.6 symbol periods after its first pair and the
+first symbol 79.6.
 
 A byte that is decided after its release time is late. The test is wrap-safe:
 a byte is late when (now - due) modulo 2^16 lies in 1 to 32767. A byte that
@@ -323,8 +322,8 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes.
    * - 0x07
      - LATENCY
      - RW
-     - 0x0B54
-     - Release latency in core cycles (2,900).
+     - 0x0B40
+     - Release latency in core cycles (2,880).
    * - 0x08
      - LOCK_THRESH
      - RW

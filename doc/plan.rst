@@ -241,9 +241,8 @@ Latency
 
 The release rule is given in the interface document under "Release time".
 Only the capture and the pointer synchronizer lie before the stamp. The FIFO
-takes a pair at the edge that captures its Q, so they add a fixed offset of
-two to three core cycles, measured as 2.3 to 3.3 at 115 MHz and 2.0 to 3.0
-at 130 MHz (run signoff-4). A stop of smp_clk after a pair has been
+takes a pair at the edge that captures its Q, so they add the fixed offset
+that the interface gives. A stop of smp_clk after a pair has been
 transferred therefore moves no stamp. The core edge on which the pointer is first seen makes this offset
 vary by less than one core cycle, and the rest of the path is counted in
 whole core cycles from the stamp. FIFO queueing, the slot's position and
@@ -276,20 +275,19 @@ Traceback run, 56 reads with pauses for writes, read latency, output  2.0
 Packing and the release queue                                         0.1
 Decision time                                                         57.4
 FIFO backlog after a burst, 8 symbols of 38 cycles                    7.6
-Margin                                                                7.5
-LATENCY, 2,900 cycles                                                 72.5
+Margin                                                                7.0
+LATENCY, 2,880 cycles                                                 72.0
 Pointer synchronizer, outside LATENCY                                 0.1
-Latency from the stamp pair                                           72.6
+Latency from the stamp pair                                           72.1
 Equalizer delay, first pair of the byte's last symbol to the stamp    4.5
-Latency from the first pair of the byte's last symbol                 77.1
+Latency from the first pair of the byte's last symbol                 76.6
 Three more symbols to the first pair of the byte's first symbol       3
-Latency from the first pair of the byte's first symbol                80.1
+Latency from the first pair of the byte's first symbol                79.6
 ====================================================================  ==============
 
-At the reset value of LATENCY the byte's last symbol leaves 2.9 symbol
-periods below the limit of 80, but its first symbol leaves 0.1 above it.
-A LATENCY of 72 symbol periods (2,880 cycles) keeps every symbol 0.4
-below the limit and leaves 7.0 of margin in the decision budget. The budget
+The reset value of LATENCY, 72 symbol periods (2,880 cycles), keeps every
+symbol of a byte at least 0.4 below the limit of 80 and leaves 7.0 of
+margin in the decision budget. The budget
 is the same at both grades, because every term is counted in symbol periods
 of 40 core cycles or in core cycles. For another symbol rate we set LATENCY
 to 72 symbol periods in core cycles, which is 72 times the core clock
@@ -299,9 +297,10 @@ so the margin grows at lower rates. The 16-bit register limits the setting
 to 65,535 cycles, a symbol period of at most 910 core cycles, which is a
 symbol rate of at least 0.126 Msymbol/s at 115 MHz and 0.143 Msymbol/s at
 130 MHz. The wrap-safe late test holds
-while LATENCY exceeds the decision time by less than 2^15 cycles. The bench
-cases use 64 symbol periods, which covers their bursts of up to 6 pairs but
-not a full FIFO.
+while LATENCY exceeds the decision time by less than 2^15 cycles. The
+workload run at the rated rate leaves LATENCY at its reset value. The other
+bench cases use 64 symbol periods, which covers their bursts of up to 6
+pairs but not a full FIFO.
 
 ``out_stage`` keeps 32 bytes with their stamps. At most 80 symbol periods,
 which is 20 bytes, lie between a stamp and its release, and a full FIFO
@@ -999,8 +998,10 @@ The bench prints a carrier offset also in Hz, at the run's symbol rate, so
 carrier_edge shows -2,875 Hz at 115 MHz and -3,250 Hz at 130 MHz for the same
 stimulus.
 
-Each run with traffic prints ``FIGURE latency_symbols`` and ``FIGURE
-latency_spread_cycles``, which must stay at most 80 and 1. The assertions
+Each run with traffic prints ``FIGURE latency_symbols``, the longest time
+from the capture of a byte's first pair to the byte at the pins, and
+``FIGURE latency_spread_cycles``, the spread counted from the stamp pair.
+They must stay at most 80 and 1. The assertions
 of the wrappers and units, among them the tap collision check and the loop
 check in ``remod``, are active in all runs, and the runs together stay
 under 40 seconds.

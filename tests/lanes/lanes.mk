@@ -31,7 +31,7 @@ LANES_PENDING = signoff/pending
 # One lane has a slot of 74 cycles, so the runs that send 40 cycles a symbol
 # would overflow the FIFO and take 76 instead. slow_bursty keeps its own 80.
 # Two runs cannot pass at one lane:
-#   resets  decodes at the reset value of LATENCY, 2,900 cycles, which is 38
+#   resets  decodes at the reset value of LATENCY, 2,880 cycles, which is 38
 #           symbol periods at 76 cycles and below the decision time of about
 #           57, while at 40 cycles a symbol the FIFO overflows
 #   flip    sets LATENCY to 3,600 cycles itself, 47 symbol periods at 76
