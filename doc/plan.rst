@@ -220,19 +220,23 @@ slot, before the next write in cycle 3.
 ``tests/lanes/lanes.mk`` lists the runs, with the reason for each run left
 out. core_clk runs at the grade's period (``LANES_PERIOD_NS``, 8.695 ns
 unless set). A rated run paces the source at core_clk divided by the stated
-cycles a symbol, with LATENCY at 64 symbol periods of those cycles. Every
-bit and the final taps equal the model's, no byte is late, and the
-remodulator's check of the loop holds in every run.
+cycles a symbol, with LATENCY at 64 symbol periods of those cycles. The
+two-lane figures are those of the sign-off bench's workload run, at the
+rated 40 cycles and the reset value of LATENCY. Every bit and the final
+taps equal the model's, no byte is late, and the remodulator's check of
+the loop holds in every run.
 
 =========  =============  ==========  ======  ===============  ======================
 MAC_LANES  Slot (cycles)  Rated run   Cells   latency_symbols  latency_spread_cycles
 =========  =============  ==========  ======  ===============  ======================
-1          74             76 cycles   59,091  64.11, 64.10     1
-2          38             40 cycles   65,160  64.14, 64.13     1
-3          26             28 cycles   68,453  64.18, 64.16     1
+1          74             76 cycles   59,091  71.62, 71.63     1
+2          38             40 cycles   65,230  79.75, 79.69     1
+3          26             28 cycles   68,453  71.74, 71.79     1
 =========  =============  ==========  ======  ===============  ======================
 
-The latency figures come from run signoff-4, at 115 MHz and 130 MHz. The cell counts come from synthesis of the full chip.
+The latency figures come from run signoff-5, at 115 MHz and 130 MHz, and
+so does the two-lane cell count. The one- and three-lane counts come from
+synthesis of the full chip at commit d33763e and were not repeated.
 The two-lane netlist is the same with and without the three-lane product
 order.
 
