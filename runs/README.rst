@@ -315,6 +315,15 @@ not have yet.
      - 7 and 1 gcell edges
      - 0 (main rules, density), all four builds
      - 65,160 and 66,132 cells from synthesis, 52.1% and 52.5%
+   * - `signoff-5 <signoff-5.rst>`_
+     - 20b3046, all four levels
+     - whole sign-off, recorded
+     - +0.815 and +0.318
+     - 0
+     - +0.112 and +0.119
+     - 3 and 2 gcell edges
+     - 0 (main rules, density), all four builds
+     - 65,230 and 66,090 cells from synthesis, 52.1% and 52.8%
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
