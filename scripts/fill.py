@@ -128,12 +128,16 @@ for level, number, pitch, width in metals:
     metal = db.Region(shapes)
     free = inside - blocks.sized(um(2.0)) - metal.sized(fill_space)
     pieces = (free.sized(-half).sized(half) - cuts).sized(-half).sized(half)
-    crowded = pieces.space_check(fill_space).polygons()
+
+    # A check between two corners gives an edge pair of two points, whose
+    # polygon is empty and selects nothing, so each marker is grown by one
+    # database unit before it picks its pieces.
+    crowded = pieces.space_check(fill_space).polygons(1)
     pieces -= pieces.interacting(crowded)
 
     # The opening leaves necks under 1 um where a gap narrows at an angle,
     # so every piece that still has one is dropped whole.
-    narrow = pieces.width_check(fill_width).polygons()
+    narrow = pieces.width_check(fill_width).polygons(1)
     pieces -= pieces.interacting(narrow)
     top.shapes(layout.layer(number, 22)).insert(pieces)
     print(f"fill: Metal{level}: {pieces.count()} pieces, {area(pieces) / 1e6:.3f} mm2 ({time.time() - start:.0f} s)")
