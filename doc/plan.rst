@@ -805,8 +805,9 @@ The core grid is drawn from these shapes.
 - TopMetal1 straps running north to south and TopMetal2 straps running east
   to west, 2.2 um wide at a pitch of 75.6 um, with via stacks down to the
   rails at each crossing.
-- A core ring on TopMetal1 and TopMetal2, 10 um per net, fed only by the
-  six VDD and six VSS core pads. The core supply pins of the other pads are
+- A core ring on TopMetal1 and TopMetal2, 10 um per net with 5 um between
+  the nets, which the kit's rule TM2.bR asks beside a TopMetal2 line wider
+  than 5 um, fed only by the six VDD and six VSS core pads. The core supply pins of the other pads are
   left out while the grid is drawn.
 - Over each SRAM, Metal5 straps 2 um wide at a pitch of 20 um, which join
   the Metal4 supply pins of the macro to the TopMetal1 straps.

@@ -119,7 +119,10 @@ set pad_sides {
 # POWER
 
 set ring_width 10.0
-set ring_spacing 4.0
+
+# TopMetal2 asks 5 um beside a line over 5 um wide along a run of over
+# 50 um (TM2.bR), and the ring's two nets run side by side all round.
+set ring_spacing 5.0
 set ring_offset 6.0
 set strap_width 2.2
 set strap_pitch 75.6
