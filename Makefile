@@ -268,7 +268,7 @@ ci:
 # if any of them failed. Pass SIGNOFF_FLAGS=--record to renew
 # runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = gate checks eco-signoff
+OWN_CHECKS = gate checks fill-drc wide-space fill-drc-bad wide-space-bad eco-signoff
 
 grade-signoff: gds
 	@status=0; \

@@ -109,6 +109,10 @@ eco-xor-broken: $(ECO_XOR)/moved_cell.gds $(ECO_SIGNED_GDS)
 eco-checks: $(ECO_FLOW)/final.def
 	$(MAKE) --no-print-directory -k -o $(FLOW)/fill.odb checks CHECK_DEF=$(ECO_FLOW)/final.def CHECK_LOGS=$(ECO)/checks
 
+# The fill and TopMetal2 checks of the GDS that ships.
+eco-drc: $(ECO_GDS)/$(TOP).gds
+	$(MAKE) --no-print-directory -k fill-drc wide-space FILL_DRC_GDS=$< WIDE_SPACE_GDS=$< CHECK_LOGS=$(ECO)/checks
+
 # GATE-LEVEL CHECKS
 
 # The scan shift and the reset from an unknown state run on the ECO netlist,
@@ -127,7 +131,7 @@ eco-gate: $(ECO_FLOW)/final.v $(ECO_SRC)/design.json
 eco-signoff: eco eco-gds $(ECO_SIGNED_GDS)
 	@status=0; \
 	signoff run signoff/$(LEVEL)_eco.toml --out $(ECO)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	for target in eco-xor eco-xor-broken eco-checks eco-gate; do $(MAKE) --no-print-directory -k $$target || status=1; done; \
+	for target in eco-xor eco-xor-broken eco-checks eco-drc eco-gate; do $(MAKE) --no-print-directory -k $$target || status=1; done; \
 	exit $$status
 
-.PHONY: eco eco-gds eco-xor eco-xor-broken eco-checks eco-gate eco-signoff
+.PHONY: eco eco-gds eco-xor eco-xor-broken eco-checks eco-drc eco-gate eco-signoff

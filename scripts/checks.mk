@@ -56,4 +56,50 @@ extra-drc-tiles-bad:
 	@grep -E '^rule |^  [0-9]+ touching |: FAIL$$' $(CHECK_LOGS)/$@.log
 	@echo "extra-drc-tiles on a layout with three Act.d markers: failed as it must, 3 in tiles and 1 in the whole frame: PASS"
 
-.PHONY: extra-drc-tiles extra-drc-tiles-bad
+# THE KIT'S EXTRA RULES ON THE FILL
+
+# Sign-off leaves the extra rules out at this size and the tiled run takes
+# hours, so the fill's own width and space rules (MxFil.a1, MxFil.b and the
+# like) run in seconds on the fill alone, whole and flat. Rules between the
+# fill and other layers read empty layers here and are left to the tiled
+# run.
+FILL_DRC_GDS ?= $(BUILD)/gds/$(TOP).gds
+
+fill-drc: $(FILL_DRC_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	@$(PYTHON_KLAYOUT) scripts/extra_drc_tiles.py --gds $< --top $(TOP) --out $(CHECK_LOGS)/fill_drc --datatype 22 \
+	  --columns 1 --rows 1 --margin 0 --jobs 1 --threads 4 > $(CHECK_LOGS)/$@.log 2>&1; status=$$?; \
+	  grep -E '^(tile|rule) |^  [0-9]+ touching |: (PASS|FAIL)$$' $(CHECK_LOGS)/$@.log || tail -20 $(CHECK_LOGS)/$@.log; exit $$status
+
+# TOPMETAL2 BESIDE WIDE LINES
+
+# The kit's TM2.bR, which sign-off's run of the kit's deck does not report
+# between two wide lines, on the whole GDS.
+WIDE_SPACE_GDS ?= $(BUILD)/gds/$(TOP).gds
+
+wide-space: $(WIDE_SPACE_GDS)
+	@mkdir -p $(CHECK_LOGS)
+	@klayout -b -r scripts/wide_space.drc -rd input=$< -rd top_cell=$(TOP) -rd report=$(abspath $(CHECK_LOGS))/wide_space.lyrdb \
+	  > $(CHECK_LOGS)/$@.log 2>&1; status=$$?; grep -q -E '^(ERROR|wide-space: .*: FAIL$$)' $(CHECK_LOGS)/$@.log && status=1; \
+	  grep -q -E '^wide-space: .*: PASS$$' $(CHECK_LOGS)/$@.log || status=1; \
+	  grep -E '^wide-space: ' $(CHECK_LOGS)/$@.log || tail -20 $(CHECK_LOGS)/$@.log; exit $$status
+
+# Both checks must fail on a small layout with a fill piece whose neck is
+# under 1 um and two wide TopMetal2 lines 4 um apart.
+BAD_FILL_RING = $(CHECK_LOGS)/fill_ring_bad/bad.gds
+
+$(BAD_FILL_RING): tests/extra_drc/bad_fill_ring.py
+	@mkdir -p $(@D)
+	@$(PYTHON_KLAYOUT) $< $@
+
+fill-drc-bad: $(BAD_FILL_RING)
+	@! $(MAKE) --no-print-directory fill-drc FILL_DRC_GDS=$< TOP=bad_fill_ring CHECK_LOGS=$(<D) > $(<D)/fill_drc_make.log 2>&1
+	@grep -q '^rule M2Fil.a1: 2 markers (2 in tiles)$$' $(<D)/fill-drc.log
+	@echo "fill-drc on a fill piece with a 0.99985 um neck: failed as it must on M2Fil.a1: PASS"
+
+wide-space-bad: $(BAD_FILL_RING)
+	@! $(MAKE) --no-print-directory wide-space WIDE_SPACE_GDS=$< TOP=bad_fill_ring CHECK_LOGS=$(<D) > $(<D)/wide_space_make.log 2>&1
+	@grep -q '^wide-space: 1 markers: FAIL$$' $(<D)/wide-space.log
+	@echo "wide-space on two 10 um TopMetal2 lines 4 um apart: failed as it must on TM2.bR: PASS"
+
+.PHONY: extra-drc-tiles extra-drc-tiles-bad fill-drc fill-drc-bad wide-space wide-space-bad

@@ -44,6 +44,7 @@ def arguments():
     parser.add_argument("--switch", action="append", default=[], help="NAME=VALUE for the deck")
     parser.add_argument("--whole", action="append", default=[], help="CELL: checked on its own, never grown into a tile")
     parser.add_argument("--tiles", default="", help="rRcC,...: these tiles only, a trial that cannot pass")
+    parser.add_argument("--datatype", type=int, help="check only this datatype's shapes, flattened into the top cell")
     return parser.parse_args()
 
 
@@ -126,6 +127,32 @@ def write_tiles(options, tiles):
         layout.write(tile["gds"], save)
         tiles.append(tile)
     return die
+
+
+# The fill alone, one datatype of every layer flat in the top cell, runs
+# whole in seconds where the die takes hours.
+def keep_datatype(options):
+    layout = db.Layout()
+    layout.read(options.gds)
+    top = layout.cell(options.top)
+    if top is None:
+        fail(f"no cell {options.top} in {options.gds}")
+    kept = db.Layout()
+    kept.dbu = layout.dbu
+    kept_top = kept.create_cell(options.top)
+    shapes = 0
+    for info in layout.layer_infos():
+        if info.datatype != options.datatype:
+            continue
+        region = db.Region(top.begin_shapes_rec(layout.layer(info)))
+        kept_top.shapes(kept.layer(info)).insert(region)
+        shapes += region.count()
+        print(f"extra-drc-tiles: {info} {region.count()} shapes")
+    if shapes == 0:
+        fail(f"no shapes of datatype {options.datatype} in {options.gds}")
+    path = os.path.join(options.out, f"datatype_{options.datatype}.gds")
+    kept.write(path)
+    return path
 
 
 # JOBS
@@ -273,6 +300,8 @@ def main():
     # The deck takes its report's path relative to the layout's folder.
     options.out = os.path.abspath(options.out)
     os.makedirs(options.out, exist_ok=True)
+    if options.datatype is not None:
+        options.gds = keep_datatype(options)
     tiles = []
     die = write_tiles(options, tiles)
     print(f"extra-drc-tiles: {options.gds} ({options.top}, {die.width():.1f} x {die.height():.1f} um) "
