@@ -572,3 +572,24 @@ what they claim.
      - The figure is taken from the first pair of a byte's first symbol.
        The spread stays counted from the stamp pair.
      - Sign-off's bench goal on all four levels (runs/signoff-5.rst).
+   * - 47
+     - A Metal2 fill piece of the 115 MHz grade's GDS had a neck of
+       0.99985 um between two inner corners, under the 1 um of M2Fil.a1.
+       The fill script's width check marked it, but a marker between two
+       corners has no area and selected no piece.
+     - Serious
+     - Each marker of the fill's width and space checks is grown by one
+       database unit before it selects the pieces to drop.
+     - ``make fill-drc`` runs the kit's extra deck on the whole fill of
+       each GDS. It fails on the GDS of 18d68e3 and on a small layout
+       with that piece, and passes on both grades and their ECOs
+       (runs/signoff-6.rst).
+   * - 48
+     - The core ring's two nets, each 10 um wide on TopMetal2, ran 4 um
+       apart along the whole ring, under the 5 um of TM2.bR. Sign-off's
+       run of the kit's deck did not report it.
+     - Serious
+     - The ring's nets stand 5 um apart.
+     - ``make wide-space`` on each GDS. It fails on the GDS of 18d68e3
+       and on the small layout with two such lines, and passes on both
+       grades and their ECOs (runs/signoff-6.rst).

@@ -324,6 +324,15 @@ not have yet.
      - 3 and 2 gcell edges
      - 0 (main rules, density), all four builds
      - 65,230 and 66,090 cells from synthesis, 52.1% and 52.8%
+   * - `signoff-6 <signoff-6.rst>`_
+     - 50b0b34, all four levels
+     - whole sign-off, recorded
+     - +0.856 and +0.334
+     - 0
+     - +0.133 and +0.107
+     - 2 and 1 gcell edges
+     - 0 (main rules, density, fill rules, TM2.bR), all four builds
+     - 65,230 and 66,090 cells from synthesis, 52.1% and 52.8%
 
 The hold figure of placement-1 is before hold repair, which follows the
 clock tree. In route-1 the timing is extracted, hold at the fast corner,
