@@ -167,7 +167,13 @@ first place to go. The run was then stopped with 21 of its 25 jobs ended.
 Those 21 (20 tiles and the seal ring) gave 8,352 Pad.kR and 100 Pad.d1R
 markers, the bond pad markers of runs/extra-drc-3.rst, and no other
 marker. Tiles r2c3, r3c3, r3c4 and r3c5 ran again from 02:30, four at a
-time, beside the end of the sign-off runs.
+time, beside the end of the sign-off runs. By 03:41 r3c3, r3c4 and r3c5
+had ended, with 1,440 Pad.kR and 14 Pad.d1R markers and no other, so 24
+of the 25 jobs give 9,792 Pad.kR and 114 Pad.d1R markers, those of
+runs/extra-drc-3.rst. Tile r2c3, in the core under the northern SRAM
+strip, was still running, so this run is not complete, and the markers
+were counted from the tiles' reports outside the script, whose own
+summary covers a whole run.
 
 Not run
 -------
